@@ -36,13 +36,25 @@ columns. The generator asserts each property per lane and track.
      - 17 of 20
      - 17 of 20
 
-The three survivors of each draw cannot be seen at the ports: an SRAM enable
-that resets high only reads during reset, a lane clock gate whose test
-enable is stuck at 1 only runs the clock freely, and a drain counter bit
-that always returns to 0 before it is used. In control logic, a valid bit
-stuck at 1 on the decision parity, a valid bit that resets high, and the
-reset term of a check-state entry's clock gate on registers that have no
-reset. A second draw (``--seed 2``) also showed that check-state set 2 never
+The survivors of each draw cannot be seen at the ports, with one exception.
+A lane clock gate whose test enable is stuck at 1 only runs the clock
+freely, and a drain counter bit always returns to 0 before it is used, since
+at eight lanes the sequencer runs for an even number of cycles. In control
+logic, a valid bit stuck at 1 on the decision parity and a valid bit that
+resets high only load registers that the word-0 slice of every row check
+restarts, and the reset term of a check-state entry's clock gate sits on
+registers that have no reset and are written before they are read.
+
+The exception was an SRAM enable that resets high, which reads a bank during
+reset. The ``reset_core`` run now resets the core 18 cycles after a tile's
+last beat, early in iteration 0, and the bench's SRAM model then reports a
+read 11 cycles after a write to the same word (the specification asks for at
+least 25). In the mutant check on the current RTL (``signoff run --only
+bench,mutants``), that catches survivor 4 and leaves 28 of 30 caught in the
+draw over all modules (one proved equivalent) and 17 of 20 in control logic.
+The other five survivors stay as listed weaknesses of the bench.
+
+A second draw (``--seed 2``) also showed that check-state set 2 never
 takes the prefetch or current role, so its select logic for those roles is
 never used. That is a known weakness of the RTL, listed in the README. The
 eleven bench runs take about 6 s on the RTL.
