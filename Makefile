@@ -37,8 +37,8 @@ include flow/flow.mk
 # flow through global placement, with the chains stitched
 # ORFS runs serially: under a parallel make it cannot find a rule for the floorplan SDC.
 ci-place:
-	$(FLOW_MAKE) -j1 floorplan
-	$(FLOW_MAKE) -j1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_MAKE) -j1 NUM_CORES=$(call STAGE_CORES,floorplan) floorplan
+	$(FLOW_MAKE) -j1 NUM_CORES=$(call STAGE_CORES,place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # constraints and taps on the placed database
 early:

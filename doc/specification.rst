@@ -443,7 +443,11 @@ The outline is a rectangle whose width is 1.5 times its height, sized for
 52% starting utilization of the synthesized cells plus the ten SRAMs. It is
 fixed at RTL freeze (see below).
 
-The SRAMs form one row along the south edge, flush with it, as five facing
+The core keeps two rows (0.54 um) clear of the die's south and north edges.
+With the core on the die edge, the bottom row's ground rail lay half outside
+the die and had no vias to the straps in the SRAM channels (run ``ct13``).
+
+The SRAMs form one row along the south edge of the core, as five facing
 pairs from west to east: (CH0, CM0), (CH1, CM1), (RS01, RS23), (CH2, CM2),
 (CH3, CM3). The pins of each pair face a shared channel of about 10 um that
 holds the bank registers of its two banks. The row is 5 x (2 x 16.72 + 10) =
@@ -462,8 +466,9 @@ sits at mid-height in the corridor. At a 22.4 um corridor M5 has about 370
 free tracks and M7 about 350, which is why one layer is not enough. The
 corridor must be at least 22 um wide beside the SRAM row.
 
-The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps
-that carry power only. The supply pins are on M9. The M5 straps cross every
+The power grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9
+straps that carry power only, at a 10.8 um pitch, half that of M7. The
+supply pins are on M9. The M5 straps cross every
 SRAM and connect its M4 supply pins. Signals route on M1 to M7. The static
 IR-drop limit is 3% per rail with 6 mW in each SRAM.
 

@@ -14,14 +14,18 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=8 \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Stages rerun when the content of their inputs changes, never on file dates: each stage has a key made of the
 # previous stage's key, its own files and the flow's command-line settings (scripts/stage_key.sh), and runs only
 # when its key is newer than its last completion.
 FLOW_KEYS = $(FLOW_WORK)/keys/$(FLOW_VARIANT)
-FLOW_SETTINGS = $(FLOW_HOME) NUM_CORES=8 DONT_USE_CELLS=$(FLOW_DONT_USE)
+FLOW_SETTINGS = $(FLOW_HOME) DONT_USE_CELLS=$(FLOW_DONT_USE)
+
+# Threads per stage, fixed so that a stage repeats exactly. Detailed routing takes most of the run and gets more.
+STAGE_CORES = $(or $(STAGE_CORES_$1),8)
+STAGE_CORES_route = 14
+STAGE_CORES_eco = 14
 
 STAGE_INPUTS_synth = $(sort $(wildcard rtl/*.v)) flow/config.mk flow/flow.sdc constraints/common.sdc
 STAGE_INPUTS_floorplan = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
@@ -29,6 +33,7 @@ STAGE_INPUTS_floorplan = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl
 STAGE_INPUTS_place = flow/place.mk flow/scan_stitch.tcl
 STAGE_INPUTS_cts = flow/cts.mk flow/cts.tcl flow/post_cts.tcl
 STAGE_INPUTS_route = flow/route.mk
+STAGE_INPUTS_eco = flow/eco.tcl
 STAGE_INPUTS_finish = flow/final_report.tcl
 STAGE_INPUTS_gds =
 
@@ -37,15 +42,17 @@ STAGE_TARGETS_floorplan = do-floorplan
 STAGE_TARGETS_place = do-place
 STAGE_TARGETS_cts = do-cts
 STAGE_TARGETS_route = do-route
+STAGE_TARGETS_eco = run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 STAGE_TARGETS_finish = do-finish
 STAGE_TARGETS_gds = do-gds
 
 define flow_stage
 $$(FLOW_KEYS)/$1.key: $(if $2,$$(FLOW_KEYS)/$2.key) flow-force
-	@scripts/stage_key.sh $$@ $(if $2,$$(FLOW_KEYS)/$2.key,-) "$$(FLOW_SETTINGS)" $$(STAGE_INPUTS_$1)
+	@scripts/stage_key.sh $$@ $(if $2,$$(FLOW_KEYS)/$2.key,-) "$$(FLOW_SETTINGS) NUM_CORES=$$(call STAGE_CORES,$1)" \
+	  $$(STAGE_INPUTS_$1)
 
 $$(FLOW_KEYS)/$1.done: $$(FLOW_KEYS)/$1.key $(if $2,$$(FLOW_KEYS)/$2.done)
-	$$(FLOW_MAKE) -j1 $$(STAGE_TARGETS_$1)
+	$$(FLOW_MAKE) -j1 NUM_CORES=$$(call STAGE_CORES,$1) $$(STAGE_TARGETS_$1)
 	touch $$@
 
 .PHONY: flow-$1
@@ -57,7 +64,8 @@ $(eval $(call flow_stage,floorplan,synth))
 $(eval $(call flow_stage,place,floorplan))
 $(eval $(call flow_stage,cts,place))
 $(eval $(call flow_stage,route,cts))
-$(eval $(call flow_stage,finish,route))
+$(eval $(call flow_stage,eco,route))
+$(eval $(call flow_stage,finish,eco))
 $(eval $(call flow_stage,gds,finish))
 
 .PHONY: flow-force flow-check flow-unit-count flow-clean
@@ -66,7 +74,7 @@ flow-force:
 # Restart from one stage without remaking the earlier ones, e.g. make flow-do-place after a change to the
 # placement settings.
 flow-do-%:
-	$(FLOW_MAKE) do-$*
+	$(FLOW_MAKE) NUM_CORES=$(call STAGE_CORES,$*) do-$*
 
 flow-check:
 	TGR_PLACED=$(FLOW_RESULTS)/3_place.odb TGR_SYNTH=$(FLOW_RESULTS)/1_synth.odb \

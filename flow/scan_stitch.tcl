@@ -111,9 +111,13 @@ proc group_stages {order} {
   return $groups
 }
 
-# Net that the chain's first flop reads, past any port buffer
+# Net that the chain's first flop reads, past the port buffer. The flow buffers ports before global placement,
+# when an unread scan input has no load and gets no buffer: such a port gets one here, at its pin, and any loads
+# it already had move behind it.
 proc scan_input_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -126,7 +130,20 @@ proc scan_input_net {port} {
       return [[$buffer findITerm Y] getNet]
     }
   }
-  return $net
+  regsub -all {[][]} "${port}_port_buffer" _ name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block "${name}_out"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Scan: port buffer $name added for $port"
+  return $output
 }
 
 proc output_net {inst} {

@@ -55,8 +55,8 @@ read_db $::env(TGR_PLACED)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set width [um [$core dx]]
-set height [um [$core dy]]
+set width [um [$die dx]]
+set height [um [$die dy]]
 
 # Utilization and outline
 set utilization [expr {100.0 * $synth_area / ($width * $height)}]

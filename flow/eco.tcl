@@ -1,0 +1,64 @@
+# Setup ECO on the routed database: threshold-voltage swaps on extracted parasitics, no new wires.
+# Reads 5_3_fillcell.odb and writes 5_route.odb, so the finishing stage takes the repaired database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc report_state {label} {
+  puts "ECO $label:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1
+  }
+  puts "ECO $label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold\
+    endpoints, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# Extraction for both corners
+set spef $::env(RESULTS_DIR)/5_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_state "before"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# Only threshold swaps: the LVT and SLVT flavours of a cell share their footprint and pins, so the routed wires stay
+# as they are. Sizing and buffering would need new routes, and in this OpenROAD the resizer finds no global route
+# for some nets of a routed database (RSZ-0074).
+# Sign-off extracts the wires on its own, so the repair aims 10 ps past zero.
+set setup_margin 10
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+  -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Every change must keep the footprint
+set swapped 0
+foreach inst [$block getInsts] {
+  set old [dict get $before [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} continue
+  set old_master [[ord::get_db] findMaster $old]
+  set new_master [$inst getMaster]
+  if {[regsub {_ASAP7_75t_\w+$} $old ""] ne [regsub {_ASAP7_75t_\w+$} $new ""] ||
+      [$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
+    error "ECO: [$inst getName] changed from $old to $new, not a threshold swap"
+  }
+  incr swapped
+}
+puts "ECO: $swapped cells swapped to another threshold voltage"
+
+report_state "after"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -66,7 +66,7 @@ the ASAP7 kit is used.
 | `make ci` | the test command: model tests, case files against their generator, `signoff` on the sources, bench, coverage and mutants, the flow through global placement with the scan chains stitched, `signoff --early` on that database, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make signoff` | the flow to GDS, the whole `signoff run`, the project's own checks and the views; `make signoff-record` also renews `runs/signoff.csv` |
-| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-route`, `flow-finish`, `flow-gds` | the ORFS flow by stage into `build/flow`; a stage reruns when the content of its inputs changes (`scripts/stage_key.sh`), and `make flow-do-STEP` restarts one ORFS step |
+| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-route`, `flow-eco`, `flow-finish`, `flow-gds` | the ORFS flow by stage into `build/flow`; a stage reruns when the content of its inputs changes (`scripts/stage_key.sh`), and `make flow-do-STEP` restarts one ORFS step. `flow-eco` repairs setup on the routed database by threshold swaps on extracted parasitics (`flow/eco.tcl`) |
 | `make views`, `views-compare`, `views-stack` | hand-off views and their checks (`doc/views.rst`) |
 | `make layout-picture` | `runs/layout.png` from the latest database of a run |
 | `make checks` | the project's own checks (`scripts/README.rst`) |
