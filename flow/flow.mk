@@ -32,7 +32,7 @@ STAGE_INPUTS_floorplan = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl
   flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl
 STAGE_INPUTS_place = flow/place.mk flow/scan_stitch.tcl
 STAGE_INPUTS_cts = flow/cts.mk flow/cts.tcl flow/post_cts.tcl
-STAGE_INPUTS_route = flow/route.mk
+STAGE_INPUTS_route = flow/route.mk flow/post_grt.tcl
 STAGE_INPUTS_eco = flow/eco.tcl
 STAGE_INPUTS_finish = flow/final_report.tcl
 STAGE_INPUTS_gds =
