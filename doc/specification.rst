@@ -443,9 +443,13 @@ The outline is a rectangle whose width is 1.5 times its height, sized for
 52% starting utilization of the synthesized cells plus the ten SRAMs. It is
 fixed at RTL freeze (see below).
 
-The core keeps two rows (0.54 um) clear of the die's south and north edges.
-With the core on the die edge, the bottom row's ground rail lay half outside
-the die and had no vias to the straps in the SRAM channels (run ``ct13``).
+The core keeps 2.16 um (eight rows) clear of the die's south edge and
+0.54 um (two rows) of its north edge. With the core on the die edge, the
+bottom row's ground rail lay half outside the die and had no vias to the
+straps in the SRAM channels (run ``ct13``). The south inset is also a whole
+number of M4 pitches (45 x 48 nm), so the SRAM pins stay on the M4 tracks. A
+two-row inset put them a quarter pitch off, and the detailed router found no
+path to the read-data pins of CH0 (DRT-0255, run ``r1``).
 
 The SRAMs form one row along the south edge of the core, as five facing
 pairs from west to east: (CH0, CM0), (CH1, CM1), (RS01, RS23), (CH2, CM2),

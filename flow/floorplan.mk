@@ -3,8 +3,9 @@
 export TGR_UTILIZATION = 52
 export TGR_DIE_WIDTH = 257.58
 export TGR_DIE_HEIGHT = 171.72
-# Two rows (2 x 0.27 um) between the die edge and the core at the south and north edges
-export TGR_CORE_INSET_Y = 0.54
+# Core insets: 2.16 um is 8 rows and 45 M4 pitches, 0.54 um two rows
+export TGR_CORE_INSET_SOUTH = 2.16
+export TGR_CORE_INSET_NORTH = 0.54
 export TGR_CHANNEL_WIDTH = 10
 export TGR_CORRIDOR_WIDTH = 22
 export PRE_FLOORPLAN_TCL = $(TGR_ROOT)/flow/floorplan.tcl

@@ -24,9 +24,9 @@ if {$utilization > $::env(TGR_UTILIZATION) + 1.0} {
   error [format "utilization %.2f%% is above the %s%% the frozen outline was sized for" $utilization $::env(TGR_UTILIZATION)]
 }
 
-# The block abuts its neighbours and has no ring. The core keeps TGR_CORE_INSET_Y (two rows) clear at the south
-# and north edges: a rail on the die edge lies half outside it and gets no vias to the straps.
-set inset $::env(TGR_CORE_INSET_Y)
+# The block abuts its neighbours and has no ring. The core keeps clear of the south and north edges, since a rail
+# on the die edge lies half outside it and gets no vias to the straps. The south inset also keeps the SRAM pins,
+# which sit on the core's south edge, on the M4 tracks.
 set ::env(DIE_AREA) [list 0 0 $width $height]
-set ::env(CORE_AREA) [list 0 $inset $width [expr {$height - $inset}]]
+set ::env(CORE_AREA) [list 0 $::env(TGR_CORE_INSET_SOUTH) $width [expr {$height - $::env(TGR_CORE_INSET_NORTH)}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
