@@ -449,7 +449,7 @@ bottom row's ground rail lay half outside the die and had no vias to the
 straps in the SRAM channels (run ``ct13``). The south inset is also a whole
 number of M4 pitches (45 x 48 nm), so the SRAM pins stay on the M4 tracks. A
 two-row inset put them a quarter pitch off, and the detailed router found no
-path to the read-data pins of CH0 (DRT-0255, run ``r1``).
+path to the read-data pins of CH0 (DRT-0255, run ``ct15r``).
 
 The SRAMs form one row along the south edge of the core, as five facing
 pairs from west to east: (CH0, CM0), (CH1, CM1), (RS01, RS23), (CH2, CM2),
