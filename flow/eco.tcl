@@ -38,13 +38,17 @@ foreach inst [$block getInsts] {
 # Only threshold swaps: the LVT and SLVT flavours of a cell share their footprint and pins, so the routed wires stay
 # as they are. Sizing and buffering would need new routes, and in this OpenROAD the resizer finds no global route
 # for some nets of a routed database (RSZ-0074).
-# Sign-off extracts the wires on its own, so the repair aims 10 ps past zero.
+# A swap marks the cell's nets for the global router, whose callbacks crash on a routed database that it has
+# not loaded (SIGSEGV in GlobalRouter::addDirtyNet). The incremental mode avoids that but strips the wires of
+# those nets, so the repair runs here only to choose the swaps, and they go into a copy of the routed database
+# further down. Sign-off extracts the wires on its own, so the repair aims 10 ps past zero.
+global_route -start_incremental
 set setup_margin 10
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
   -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Every change must keep the footprint
-set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set old [dict get $before [$inst getName]]
   set new [[$inst getMaster] getName]
@@ -55,10 +59,32 @@ foreach inst [$block getInsts] {
       [$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
     error "ECO: [$inst getName] changed from $old to $new, not a threshold swap"
   }
-  incr swapped
+  lappend swaps [$inst getName] $new
 }
-puts "ECO: $swapped cells swapped to another threshold voltage"
-
+puts "ECO: [expr {[llength $swaps] / 2}] cells swapped to another threshold voltage"
 report_state "after"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The swaps go into a second copy of the routed database, which the global router does not watch
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $::env(RESULTS_DIR)/5_3_fillcell.odb
+set copy_block [[$copy getChip] getBlock]
+proc unrouted {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set unrouted_before [unrouted $copy_block]
+foreach {name master} $swaps {
+  [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+}
+set unrouted_after [unrouted $copy_block]
+puts "ECO: nets without wires $unrouted_before before the swaps, $unrouted_after after"
+if {$unrouted_after != $unrouted_before} {
+  error "ECO: the swaps removed wires"
+}
+odb::write_db $copy $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
