@@ -286,12 +286,13 @@ fails.
 Open points
 -----------
 
-* The tables rest on ``4_cts.odb`` with placement parasitics. The routed
-  run ``ct13``, whose output buffers were not yet moved to their pins, gave
-  clock-to-output arcs 17.7, 19.5 and 20.5 ps off flat STA at SS, TT and FF
-  with its SPEF, and a stacked pair that meets setup and hold (hold +93.3 ps
-  at FF on the DRAM bus). The views must be made again from a routed run of
-  the current flow.
+* The tables rest on ``4_cts.odb`` with placement parasitics. The views
+  were made again from the routed run ``ct15`` with its SPEF: all 3,234
+  arcs lie within 10 ps of flat STA at SS, TT and FF (worst clock-to-output
+  1.1 ps, ``scan_out[16]``), and the stacked pair meets setup and hold
+  (hold +258.2 and +175.2 ps at SS, +135.0 and +91.7 ps at FF on the
+  broadcast and the DRAM bus). The tables above have not been redrawn
+  from that run.
 * The models carry no early clock-to-output delay and no on-chip variation.
   The stacked check allows for the first and estimates the second.
 * ``VDD`` and ``VSS`` appear in the models as plain input pins without arcs.

@@ -131,6 +131,38 @@ The records below explain each step.
      - -
      - -
      - 80,447
+   * - ct15r
+     - detailed route, stopped at 20% of the first pass (DRT-0255)
+     - +14.5 (flow report, global route)
+     - -
+     - +9.3 ps
+     - 0
+     - 33 unroutable SRAM pins
+     - -
+   * - ct15
+     - clock tree and repair
+     - +20.0 (flow report)
+     - -
+     - +9.8 ps, 8,154 hold buffers
+     - -
+     - -
+     - -
+   * - ct15
+     - global route
+     - +14.5 (flow report)
+     - -
+     - +9.3 ps
+     - 0
+     - -
+     - -
+   * - ct15
+     - detailed route, setup ECO, GDS
+     - +10.6 (sign-off, SS)
+     - 0
+     - -6.3 ps at FF (sign-off)
+     - -
+     - 0 router violations
+     - 75,534 standard cells
 
 Records
 -------
@@ -147,11 +179,14 @@ Records
   before routing, and the output buffers at their pins.
 * ``07_routing_ct13.rst``: detailed routing of the designed tree, by pass,
   and the GDS.
-* ``08_signoff_ct13.rst``: the first whole sign-off run, on ``ct13``;
-  ``signoff.csv`` holds its figures, written by ``make signoff-record``.
+* ``08_signoff_ct13.rst``: the first whole sign-off run, on ``ct13``.
+* ``09_ct15.rst``: the ground rail, scan port buffers, repair margins and
+  the setup ECO on the routed database (``ct15r``, ``ct15``), and the whole
+  sign-off run on ``ct15``; ``signoff.csv`` holds its figures, written with
+  ``--record``.
 
-``layout.png`` shows the routed run ``ct13``, made by ``make layout-picture
-FLOW_VARIANT=ct13``: the SRAM row in grey along the south edge, each lane in
+``layout.png`` shows the routed run ``ct15``, made by ``make layout-picture
+FLOW_VARIANT=ct15``: the SRAM row in grey along the south edge, each lane in
 its own colour above it, the bank ports in teal in the SRAM channels, the
 DRAM write stage in green in the east corridor and the north-east corner,
 and fill cells in light grey.

@@ -8,7 +8,7 @@ interference correction of the channel values, and streams out the hard
 decisions. It is one ASAP7 hard macro, `balalaika_tgr`, with ten 256 x 128
 SRAMs, built for 1.0625 GHz and stacked four high in the SoC.
 
-![Routed layout of run ct13, instances coloured by unit](runs/layout.png)
+![Routed layout of run ct15, instances coloured by unit](runs/layout.png)
 
 The specification is `doc/specification.rst`, the port and register
 contract `doc/interface.rst`, the chip-level notes `doc/integration.rst` and
@@ -16,43 +16,38 @@ the review of the plan `doc/design_review.rst`, the hand-off views
 `doc/views.rst`. Run records are in `runs/`.
 
 **Status: not signed off.** The full-size design (LANES = 8, ten SRAMs) is
-routed to GDS in run `ct13` with no router violation, and a whole `signoff
+routed to GDS in run `ct15` with no router violation, and a whole `signoff
 run` has been made on it in both modes at SS, TT and FF
-(`runs/08_signoff_ct13.rst`, figures in `runs/signoff.csv`). 23 checks
-pass, among them function, coverage, mutants, equivalence, RTL, gate-level
-simulation, crossings, clocks, constraints, power, routing and DRC. It misses setup at SS by 21.7 ps on 78 endpoints and
-hold by up to 3.4 ps on four scan inputs, has 161 pins over the slew limit,
-and the VSS rail of the bottom row is cut off from the grid, which fails
-grid, LVS and the VSS drop; the VDD drop is 3.03% against 3%. The RTL is
-frozen at commit `054807a` with a 257.58 x 171.72 um outline
-(`doc/specification.rst`, RTL freeze). `ct13` was built with the clock tree
-of commit `de5cc35`; this commit adds the move of output buffers to their
-pins (run `ct14`, not routed), which brings the Liberty models within 0.5 ps
-of flat STA. Open items are listed in `signoff/pending`, each with its
-figure and cause. Each figure below names its run; the runs are listed in
-`runs/README.rst`.
+(`runs/09_ct15.rst`, figures in `runs/signoff.csv`). Setup is met at every
+corner after a threshold-swap ECO on the routed database, the ground rail,
+LVS, parasitics and the scan port buffers pass, and the open items are hold
+at FF (-6.3 ps on 24 endpoints), 19 to 24 pins over the slew limit, and
+the items named in `signoff/pending`, each with its figure and cause. The RTL
+is frozen at commit `054807a` with a 257.58 x 171.72 um outline
+(`doc/specification.rst`, RTL freeze). Each figure below names its run; the
+runs are listed in `runs/README.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup -21.7 ps at SS (78 endpoints), met at TT and FF; hold -2.0 ps at SS, -3.4 ps at FF on scan inputs | `signoff run`, run `ct13` routed |
+| `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup met at SS, TT and FF (worst +10.6 ps at SS); hold -6.3 ps at FF on 24 endpoints, met at SS and TT | `signoff run`, run `ct15` routed |
 | `clk_fab` | 1.876 ns | WNS +156.4 ps (`ahb_hresp`) with ideal clocks | run `base`, detailed placement |
 | Iteration | 4,096/LANES = 512 cycles | 512 cycles, measured on the ports | bench `workload`, `signoff --only bench` |
-| Function | bit-exact against the model | 11 runs pass, 27 cases; gate-level runs pass on the synthesized and routed netlists | `signoff run` (bench, gatesim), run `ct13` |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `signoff --only mutants` |
+| Function | bit-exact against the model | 11 runs pass, 27 cases; gate-level runs pass on the synthesized and routed netlists | `signoff run` (bench, gatesim), run `ct15` |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.4% branches | `signoff --only coverage` (in CI) |
-| Size | about 50,000 placed cells | 70,570 instances placed (49,454 in the lanes); 86,375 after the tree in `base`, 80,447 in `ct14` | runs `base`, `ct14` |
+| Size | about 50,000 placed cells | 70,570 instances placed (49,454 in the lanes) in `base`; 75,534 standard cells routed in `ct15`, fill and taps left out | runs `base`, `ct15` |
 | Outline | width 1.5 x height, 52% utilization | 257.58 x 171.72 um (44,231.6 um2), 51.98%, fixed at RTL freeze | run `base`, floorplan |
-| SLVT share | 32% of cells or less | 8.86% routed (`ct13`), 10.7% in `base` | `make vt-check` |
-| Scan | full scan, 16 + 2 chains | 18 chains, 12,441 flip-flops, shift simulation passes on the routed netlist | run `ct13`, `make scan-check` |
-| Four-state reset | no control output unknown after reset | passes on RTL and on the synthesized netlist | `make xcheck` |
-| Clock insertion / skew | 350 ps / 80 ps per clock at SS | `clk_core` 333.9 / 59.2 ps, `clk_fab` 279.2 / 38.5 ps with the routed SPEF (`ct13`); `base` 378.8 / 90.5 and 289.2 / 23.9 ps before routing | `make clock-check`, runs `ct13`, `base` |
-| Setup and hold, both modes, SS, TT and FF | met with extracted parasitics | 31 of 36 slack items pass; the misses are the setup and hold rows above | `signoff run`, run `ct13` |
-| IR drop | 3% per rail, 6 mW per SRAM | VDD 3.03% (missed); VSS not computed, the bottom rail is cut off | `signoff run`, run `ct13` |
-| Liberty views | port arcs within 10 ps of flat STA | routed `ct13`: constraints 0.0 ps, clock-to-output up to 17.7 (SS), 19.5 (TT), 20.5 ps (FF) off on `scan_out` (missed); `ct14`, with output buffers at their pins, within 0.5 ps before routing | `make views-compare`, runs `ct13` (SPEF), `ct14` (placement parasitics) |
-| Stacked pair | setup and hold met on both crossings at SS and FF | met on the routed models: hold +216.1 ps (broadcast) and +178.5 ps (DRAM bus) at SS, +118.8 and +93.3 ps at FF | `make views-stack`, run `ct13` |
-| DRC, LVS | clean | router: 0 violations; LVS: VSS open at the bottom rail; DRC: see `runs/08_signoff_ct13.rst` | run `ct13` |
+| SLVT share | 32% of cells or less | 10.4% routed (`ct15`) | `make vt-check` |
+| Scan | full scan, 16 + 2 chains | 18 chains, 12,441 flip-flops, shift simulation passes on the routed netlist | run `ct15`, `make scan-check` |
+| Four-state reset | no control output unknown after reset | passes on RTL and on the synthesized netlist | `make xcheck`, run `ct15` synthesis |
+| Clock insertion / skew | 350 ps / 80 ps per clock at SS | `clk_core` 344.4 / 56.4 ps, `clk_fab` 291.1 / 51.7 ps with the routed SPEF | `make clock-check`, run `ct15` |
+| Setup and hold, both modes, SS, TT and FF | met with extracted parasitics | 34 of 36 slack items pass; the misses are the hold rows at FF above | `signoff run`, run `ct15` |
+| IR drop | 3% per rail, 6 mW per SRAM | 2.75% (19.2 mV) on the worse rail, both rails pass | `signoff run`, run `ct15` |
+| Liberty views | port arcs within 10 ps of flat STA | routed `ct15`: all 3,234 arcs within 10 ps at SS, TT and FF (worst clock-to-output 1.1 ps at SS) | `make views-compare`, run `ct15` (SPEF) |
+| Stacked pair | setup and hold met on both crossings at SS and FF | met on the routed models: hold +258.2 ps (broadcast) and +175.2 ps (DRAM bus) at SS, +135.0 and +91.7 ps at FF | `make views-stack`, run `ct15` |
+| DRC, LVS | clean | router: 0 violations; LVS (traced, the kit has no deck) and the sampled DRC windows pass | `signoff run`, run `ct15` |
 
 ## Building
 
@@ -83,19 +78,16 @@ pin rules (`scripts/check_floorplan.tcl`).
 
 ## Known weaknesses
 
-- The VSS rail of the bottom row lies on the die's south edge with no vias
-  to the straps in the SRAM channels and the corridor, so 219 cells there
-  have no ground connection (grid, LVS, IR drop in `runs/08_signoff_ct13.rst`).
-  The floorplan or power grid must change.
-- After routing, setup at SS misses by 21.7 ps and 161 pins exceed the slew
-  limit; no repair has run on the routed database yet.
-- Four scan inputs reach their first flip-flop without a port buffer,
-  because the chains are stitched after the flow's port buffering.
+- Hold at FF misses by 6.3 ps on 24 endpoints and 19 to 24 pins exceed
+  the slew limit after routing (`runs/09_ct15.rst`). The ECO stage on the
+  routed database can only swap threshold flavours: in this OpenROAD the
+  resizer finds no global route for some nets of a routed database
+  (RSZ-0074), so buffers cannot be added there.
 - The placed design is about 40% above the planned 50,000 cells, mostly in
   the lanes (`runs/03_placement.rst`). LANES stays 8, since 4 lanes miss the
   512-cycle iteration goal.
-- Detailed routing takes 107 minutes on 14 threads and 34 GB
-  (`runs/07_routing_ct13.rst`).
+- Detailed routing takes 97 minutes on 14 threads and 35 GB
+  (`runs/09_ct15.rst`).
 - The Liberty models carry only the late clock-to-output delay, so a hold
   check at the top sees outputs up to 503 ps later than the earliest flat
   arrival (AHB read data); the stacked check allows for it on the crossing
@@ -104,8 +96,8 @@ pin rules (`scripts/check_floorplan.tcl`).
   reads only where `signoff` is installed.
 - The clock scripts keep the tree builder off the leaf nets with
   `cts::set_skip_clock_nets`, an internal OpenROAD command.
-- The mutant check passes with six survivors in the run on `ct13`
-  (`runs/08_signoff_ct13.rst`), which still need tests that catch them.
+- Five mutants survive the bench: no port shows them under the
+  specification (`runs/02_mutants.rst`).
 - Check-state set 2 never takes the prefetch or current role, so its select
   logic for those roles is never used (found by a second mutant draw).
 - Events of one kind closer than about 20 `clk_core` cycles are merged, so
