@@ -346,8 +346,42 @@ foreach net $finished_nets {
   cts::set_skip_clock_nets $net
 }
 
-# Enables of the gate clones
-# Each gate's enable and test enable now reach every copy across the die, far beyond what the placer buffered.
+# Test enables of the gates
+# A copy inherits its gate's test enable net, which then spans the die. In run ct15 one BUFx24 drove 61 SE pins
+# over 100 um, and the routed slew was 341 ps against a limit of 320 that repair had met on the estimate. Every
+# gate instead takes the scan-enable leaf nearest its final place, as every flop does.
+set enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_leaf_* [$inst getName]]} {
+    lappend enable_leaves [list [[$inst findITerm Y] getNet] {*}[box_center [$inst getBBox]]]
+  }
+}
+if {![llength $enable_leaves]} {
+  error "Clock tree: no scan-enable leaf buffers"
+}
+set moved_enables 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [box_center [$inst getBBox]] x y
+  set nearest ""
+  foreach leaf $enable_leaves {
+    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set leaf_net [lindex $leaf 0]
+    }
+  }
+  set enable [$inst findITerm SE]
+  if {[$enable getNet] ne $leaf_net} {
+    $enable disconnect
+    $enable connect $leaf_net
+    incr moved_enables
+  }
+}
+puts "Clock tree: $moved_enables gate test enables moved to their nearest scan-enable leaf"
+
+# Functional enables of the gate clones
+# Each gate's enable now reaches every copy across the die, far beyond what the placer buffered.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design_helper

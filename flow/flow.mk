@@ -42,9 +42,10 @@ STAGE_TARGETS_floorplan = do-floorplan
 STAGE_TARGETS_place = do-place
 STAGE_TARGETS_cts = do-cts
 STAGE_TARGETS_route = do-route
-STAGE_TARGETS_eco = run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-STAGE_TARGETS_finish = do-finish
-STAGE_TARGETS_gds = do-gds
+# The ECO may swap cells to RVT, so it and the stages after it load that flavour too (flow/route.mk).
+STAGE_TARGETS_eco = run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco TGR_RVT=1
+STAGE_TARGETS_finish = do-finish TGR_RVT=1
+STAGE_TARGETS_gds = do-gds TGR_RVT=1
 
 define flow_stage
 $$(FLOW_KEYS)/$1.key: $(if $2,$$(FLOW_KEYS)/$2.key) flow-force

@@ -194,6 +194,45 @@ if {[info exists ::env(TGR_CLOCK_TREE_ONLY)] && $::env(TGR_CLOCK_TREE_ONLY)} {
   return
 }
 
+# Hold margin across the halves and from the ports
+# In run ct15 the global-route repair left every hold path at +9.3 ps or better, and the routed block missed by
+# up to 6.3 ps at FF on exactly two kinds of path: bank-port addresses launched above the SRAM row and captured in
+# a channel, and AHB write data from the ports into the register block, whose delay counts from the mean
+# arrival. Both compare two branches whose routed clock wires differ from their estimate by about 16 ps. Registers
+# that capture from the other half of their clock or from a port get 10 ps more hold uncertainty in the flow,
+# which 4_cts.sdc carries to the global-route repair. Sign-off keeps the specification's 8 ps.
+set hold_margin 10.0
+set half_of {}
+set clock_pin_of {}
+dict for {clock halves} $::tgr_clock_halves {
+  dict for {half driver} $halves {
+    foreach name [register_clock_pins [$block findInst $driver]] {
+      set pin [get_pins $name]
+      dict set half_of [get_full_name $pin] "$clock $half"
+      dict set clock_pin_of [get_full_name $pin] $pin
+    }
+  }
+}
+set margined {}
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {3 * $hold_margin}] \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set start [[[$path_end path] start_path] pin]
+  set clock_pin "[get_full_name [[$path_end pin] instance]]/CLK"
+  if {![dict exists $half_of $clock_pin]} continue
+  if {[$start is_top_level_port]} {
+    dict set margined $clock_pin 1
+    continue
+  }
+  set start_name "[get_full_name [$start instance]]/CLK"
+  if {[dict exists $half_of $start_name] && [dict get $half_of $start_name] ne [dict get $half_of $clock_pin]} {
+    dict set margined $clock_pin 1
+  }
+}
+foreach clock_pin [dict keys $margined] {
+  set_clock_uncertainty -hold [expr {8.0 + $hold_margin}] [dict get $clock_pin_of $clock_pin]
+}
+puts "Hold margin: [dict size $margined] of [dict size $half_of] registers capture across the halves or from a port"
+
 repair_timing_helper -setup
 # A hold repair that runs out of buffers (RSZ-0060) would lose the whole stage, so it reports and goes on.
 if {[catch {repair_timing_helper -hold} message]} {

@@ -5,13 +5,14 @@
 #
 # Without --odb the latest stitched database of FLOW_VARIANT is taken, and the
 # chain file beside it. --netlist skips writing the netlist from the database.
+# SCAN_WORK names the work folder, build/checks/scan by default.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 FLOW_VARIANT=${FLOW_VARIANT:-base}
 results=build/flow/results/asap7/balalaika_tgr/$FLOW_VARIANT
-work=build/checks/scan
+work=${SCAN_WORK:-build/checks/scan}
 odb=
 chains=
 netlist=
@@ -149,7 +150,7 @@ model_edits=(-e '/^\s*specify\s*$/,/^\s*endspecify\s*$/d'
 # same edge.
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 ls $cell_models/asap7sc7p5t_SEQ_RVT_TT_*.v > /dev/null 2>&1 || fail "no kit cell models in $cell_models"
-for vt in L SL; do
+for vt in R L SL; do
     for source in $cell_models/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v; do
         sed "${model_edits[@]}" -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" \
             -e 's/buf (QN, int_fwire_IQN);/buf #0.01 (QN, int_fwire_IQN);/' \
