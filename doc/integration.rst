@@ -4,32 +4,103 @@ Integration notes
 ``balalaika_tgr`` is delivered as a hard macro that the SoC places four times
 in one column, two instances per actuator. This page lists what the chip
 level must provide and what it can rely on. Port timing and register
-behaviour are in :doc:`interface`, and the sizes behind the figures are in
-:doc:`specification`.
+behaviour are in :doc:`interface`, the sizes behind the figures are in
+:doc:`specification`, and the hand-off files and their checks are in
+:doc:`views`. Figures come from the routed run ``ct15``.
 
-Stacking
---------
+The column of four
+------------------
 
 Instances are placed one above the other with a 10 um channel between them,
-all in the same orientation. The DRAM write bus and the broadcast enter each
-instance on its south edge and leave on its north edge at the same x
-offsets, so the outputs of one instance face the inputs of the next across
-the channel and can be joined by straight wires on M5 and M7.
+all in the same orientation (R0). The DRAM write bus and the broadcast enter
+each instance on its south edge and leave on its north edge at the same x,
+so the outputs of one instance face the inputs of the next across the
+channel and are joined by straight vertical wires.
 
-Each crossing has exactly one flip-flop stage per instance, on ``clk_fab`` for
-the DRAM write bus and on ``clk_core`` for the broadcast. The stages have no
-reset, so an instance in reset still forwards both buses. The channel budget
-between two instances is 100 ps on ``dram_write`` and 47 ps on ``image``,
-which the two-instance check with the Liberty views must confirm at SS and FF
-(see ``runs/``). Clock insertion delay must be equal in every instance for
-hold across the channel, so the SoC clock tree must balance the instances'
-clock pins to each other.
+.. list-table:: Pass-through pins (``ct15``, x from the block's west edge)
+   :header-rows: 1
 
-Each instance needs its own ``TAG`` value in ``CONFIG`` before it is armed,
-since the broadcast reaches all four instances.
+   * - Bus
+     - Pins a side
+     - x range
+     - Layers
+   * - ``image_in_*`` / ``image_out_*`` (data, tag, valid, last)
+     - 132
+     - 218.17 to 229.45 um
+     - M5 (75 pins) and M7 (57)
+   * - ``dram_write_in`` / ``dram_write_out``
+     - 320
+     - 229.46 to 256.52 um
+     - M5 (179 pins) and M7 (141)
 
-Bus and interrupt
+Each south pin and its north pin have the same x and the same layer, which
+``make views-lef-check`` confirms on the abstract. The block is 257.58 by
+171.72 um, so the pitch of the column is 181.72 um.
+
+Each crossing has exactly one flip-flop stage per instance, on ``clk_fab``
+for the DRAM write bus and on ``clk_core`` for the broadcast. The stages
+have no reset, so an instance in reset still forwards both buses. Data that
+the bottom instance samples at its south input on rising edge k leaves the
+top instance's north output one clock-to-output delay after edge k + 3, and
+a register above the column captures it on edge k + 4:
+
+.. list-table:: Latency through the column of four
+   :header-rows: 1
+
+   * - Bus
+     - Clock
+     - Stages
+     - Bottom input sampled to top output launched
+   * - ``dram_write``
+     - ``clk_fab``
+     - 4
+     - 3 cycles (5.628 ns) and the clock-to-output delay
+   * - broadcast
+     - ``clk_core``
+     - 4
+     - 3 cycles (2.823 ns) and the clock-to-output delay
+
+Every instance also reads the broadcast for itself, so each needs its own
+``TAG`` value in ``CONFIG`` before it is armed.
+
+Clocks and resets
 -----------------
+
+``clk_core`` and ``clk_fab`` enter each instance on the west edge, on M6 at
+y = 116.94 um and on M4 at y = 133.55 um. They are asynchronous to each other
+and may start in any order. Between neighbouring instances the crossings
+are timed with the models and with both clock pins at the same time
+(``make views-stack``). The clock skew that the SoC tree may leave between
+the clock pins of two neighbouring instances is bounded by the worst slack
+of those checks, for each clock and in each direction:
+
+.. list-table:: Skew allowed between neighbouring instances' clock pins
+   (``ct15``, stacked models, no on-chip variation)
+   :header-rows: 1
+
+   * - Clock
+     - Upper instance later, at most (hold, FF)
+     - Upper instance earlier, at most (setup, SS)
+   * - ``clk_core``
+     - 122.3 ps
+     - 453.6 ps
+   * - ``clk_fab``
+     - 79.1 ps
+     - 1,482.1 ps
+
+The models carry no on-chip variation, so the SoC must take its own
+derates on the channel paths out of these figures. The clock pins' own
+insertion delay is in the models as clock tree path arcs (at SS in
+``ct15``, rising edge, ``clk_core`` 263 to 333 ps and ``clk_fab`` 219 to
+280 ps). It is equal in every instance because the instances are identical.
+
+Both resets are asynchronous and sampled by three flip-flops of their own
+domain, so each reset must be held low for at least four cycles of its
+running clock. Either domain of any instance can be reset alone, with the
+effects that :doc:`interface` lists.
+
+AHB-Lite and interrupt
+----------------------
 
 The AHB-Lite port is a plain slave. ``ahb_hready`` must come from the
 interconnect's ready multiplexer, with a default slave that returns ready
@@ -43,27 +114,47 @@ unknown after power-up.
 state two to three ``clk_core`` cycles late and is cleared by a reset of
 either domain.
 
-Resets and clocks
------------------
+Power
+-----
 
-``clk_core`` and ``clk_fab`` are asynchronous and may start in any order. Both
-resets are sampled by three flip-flops of their own domain, so each reset
-must be held low for at least four cycles of its running clock. Either domain
-can be reset alone, with the effects that :doc:`interface` lists.
+``VDD`` and ``VSS`` are pins on M9 only, 24 vertical straps each, 1.6 um wide
+at a pitch of 10.8 um, from y = 2.15 um to 171.19 um. M8 and M9 carry
+nothing else, and M1 to M7 are blocked over the whole block. The SoC grid
+joins the straps from above.
+
+The block was held to the specification's 3% static IR-drop limit as if it
+were the only level, with its supply fed at its own M9 pins. ``ct15``
+reaches 2.75% (19.2 mV) with 6 mW in each SRAM, which is an estimate because
+the SRAM has only a typical model. The SoC grid's own drop down to the M9
+pins adds to this, so a cell in the block sees both, and the block leaves
+no part of the 3% to the SoC.
 
 Test
 ----
 
-There are 18 scan chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` on
-``clk_core``, ``scan_in[17:16]`` and ``scan_out[17:16]`` on ``clk_fab``.
-``scan_enable`` selects shift and also opens every clock gate. ``test_mode``
-must be held high during test so that the reset ports act on the logic
-directly, and low in functional operation. The SRAMs are not in the chains.
-Shift runs at 100 MHz on both clocks.
+There are 18 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, all
+on the west edge. ``scan_enable`` selects shift and also opens every clock
+gate. ``test_mode`` must be held high during test so that the reset ports act
+on the logic directly, and low in functional operation. The SRAMs are not in
+the chains. Shift runs at 100 MHz on both clocks.
 
-Power
------
+.. list-table:: Scan chains (``ct15``)
+   :header-rows: 1
 
-The supply pins are on M9. The block's static IR drop is held to its share of
-the 3% limit with 6 mW in each SRAM, and the SoC grid must feed the M9 pins
-with its own drop counted separately.
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0 to 15
+     - ``clk_core``
+     - 735 or 736
+   * - 16, 17
+     - ``clk_fab``
+     - 335
+
+The flip-flops of each clock are ordered from the south edge to the north
+in 10 um bands, alternately west to east and east to west, and that order is
+cut into the chains in turn, chain 0 (or 16) first. Every scan flip-flop
+has an inverting output, so a bit that leaves ``scan_out[k]`` has been
+inverted once per flip-flop of the chain. The layout's order is written
+out for the shift simulation (``make scan-check``), which passes on all 18
+chains of ``ct15``.

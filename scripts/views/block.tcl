@@ -21,19 +21,42 @@ proc need_file {path what} {
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set platform $flow_home/platforms/asap7
 
-# Kit libraries of one corner for the L and SL flavours, and the SRAM's only view
+# Kit libraries of one corner in every flavour that sign-off loads, and the SRAM's only view. The kit also
+# ships a later SIMPLE RVT library at FF, so the date of each group is named as sign-off names it.
 proc read_corner_libraries {corner} {
   set directory $::platform/lib/NLDM
-  foreach flavour {L SL} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set found [glob -nocomplain $directory/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*]
+  foreach flavour {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set found [glob -nocomplain $directory/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib*]
       if {[llength $found] != 1} {
-        fail "expected one $corner library for $group ${flavour}VT, found [llength $found]"
+        fail "expected one $corner library for $group $flavour, found [llength $found]"
       }
-      read_liberty [lindex $found 0]
+      if {$group eq "SEQ"} {
+        read_mended_clock_gates [lindex $found 0]
+      } else {
+        read_liberty [lindex $found 0]
+      }
     }
   }
   read_liberty $directory/fakeram_256x128.lib
+}
+
+# The kit's ICG has a falling-only clock arc whose condition holds while the gate is held open, and OpenSTA then
+# disables the gate's other arcs, so no rising edge passes and every register behind the gate goes untimed in
+# shift mode. Sign-off reads the library without that condition, and so do we, from a temporary copy.
+proc read_mended_clock_gates {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count == 0} {
+    fail "no held-open clock gate condition in $path"
+  }
+  set stream [file tempfile copy [file rootname [file tail $path]].lib]
+  puts -nonewline $stream $text
+  close $stream
+  read_liberty $copy
+  file delete $copy
 }
 
 # Database, constraints, output loads and parasitics. The SDC is read before the clocks are propagated, so

@@ -1,15 +1,17 @@
-# Port figures of the Liberty model, timed in a netlist that holds one instance at the flat boundary
+# Port figures of the Liberty models, timed in a netlist that holds one instance at the flat boundary
 #
-#   VIEWS_LIB=MODEL.lib VIEWS_BOUNDARY=FILE.sdc VIEWS_NETLIST=FILE.v VIEWS_FIGURES=FILE.txt
-#   sta -threads 4 -exit -no_splash scripts/views/model_figures.tcl
+#   VIEWS_LATE_LIB=LATE.lib VIEWS_EARLY_LIB=EARLY.lib VIEWS_BOUNDARY=FILE.sdc VIEWS_NETLIST=FILE.v
+#   VIEWS_FIGURES=FILE.txt sta -threads 4 -exit -no_splash scripts/views/model_figures.tcl
 
 source [file join [file dirname [info script]] block.tcl]
 source [file join [file dirname [info script]] model_ports.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 
-set model [setting VIEWS_LIB]
+set late_model [setting VIEWS_LATE_LIB]
+set early_model [setting VIEWS_EARLY_LIB]
 set boundary [setting VIEWS_BOUNDARY]
-need_file $model "model (VIEWS_LIB)"
+need_file $late_model "late model (VIEWS_LATE_LIB)"
+need_file $early_model "early model (VIEWS_EARLY_LIB)"
 need_file $boundary "boundary constraints (VIEWS_BOUNDARY)"
 set netlist [setting VIEWS_NETLIST]
 set figures [setting VIEWS_FIGURES]
@@ -17,12 +19,8 @@ if {$netlist eq "" || $figures eq ""} {
   fail "no output files (VIEWS_NETLIST, VIEWS_FIGURES)"
 }
 
-read_liberty $model
-set cells [get_lib_cells -quiet */balalaika_tgr]
-if {[llength $cells] != 1} {
-  fail "$model holds no cell balalaika_tgr"
-}
-set ports [model_ports $cells]
+# The late model times setup and the early one hold, as at the top.
+set ports [read_models $late_model $early_model]
 
 # One instance, every pin on a top port of the same name
 set out [open $netlist w]
@@ -50,4 +48,4 @@ set count [write_figures $figures]
 if {$count == 0} {
   fail "no constrained port paths through the model"
 }
-puts "VIEWS: $count model port figures from [file tail $model]"
+puts "VIEWS: $count model port figures from [file tail $late_model] and [file tail $early_model]"

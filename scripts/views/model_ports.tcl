@@ -35,3 +35,21 @@ proc bus_range {msb lsb} {
   }
   return "\[$msb:$lsb\] "
 }
+
+# Late model for max paths and early model for min paths, which must have the same ports
+proc read_models {late early} {
+  read_liberty -max $late
+  read_liberty -min $early
+  set ports {}
+  foreach {side file} [list late $late early $early] {
+    set cell [get_lib_cells -quiet *_${side}/balalaika_tgr]
+    if {[llength $cell] != 1} {
+      fail "$file holds no cell balalaika_tgr in a library named *_$side"
+    }
+    dict set ports $side [model_ports $cell]
+  }
+  if {[dict get $ports late] ne [dict get $ports early]} {
+    fail "$late and $early differ in their ports"
+  }
+  return [dict get $ports late]
+}

@@ -1,6 +1,6 @@
-# Two instances stacked across the top's channel, timed with the Liberty model of one corner
+# Two instances stacked across the top's channel, timed with the late and early Liberty models of one corner
 #
-#   VIEWS_LIB=MODEL.lib VIEWS_CORNER=SS|FF VIEWS_FLAT=FLAT.txt VIEWS_FIGURES=MODEL.txt VIEWS_STACK=DIRECTORY
+#   VIEWS_LATE_LIB=LATE.lib VIEWS_EARLY_LIB=EARLY.lib VIEWS_CORNER=SS|FF VIEWS_STACK=DIRECTORY
 #   VIEWS_REPORT=FILE.txt [VIEWS_CHANNEL_UM=10] sta -threads 4 -exit -no_splash scripts/views/stack.tcl
 #
 # The lower instance's north outputs drive the upper instance's south inputs. Each clock reaches the clock pins
@@ -9,8 +9,10 @@
 source [file join [file dirname [info script]] block.tcl]
 source [file join [file dirname [info script]] model_ports.tcl]
 
-set model [setting VIEWS_LIB]
-need_file $model "model (VIEWS_LIB)"
+set late_model [setting VIEWS_LATE_LIB]
+set early_model [setting VIEWS_EARLY_LIB]
+need_file $late_model "late model (VIEWS_LATE_LIB)"
+need_file $early_model "early model (VIEWS_EARLY_LIB)"
 set corner [setting VIEWS_CORNER]
 set directory [setting VIEWS_STACK]
 set report [setting VIEWS_REPORT]
@@ -20,13 +22,8 @@ if {$directory eq "" || $report eq ""} {
 file mkdir $directory
 set channel_length [setting VIEWS_CHANNEL_UM 10]
 
-read_liberty $model
-set cell [get_lib_cells -quiet */balalaika_tgr]
-if {[llength $cell] != 1} {
-  fail "$model holds no cell balalaika_tgr"
-}
 set ports {}
-foreach port [model_ports $cell] {
+foreach port [read_models $late_model $early_model] {
   dict set ports [lindex $port 0] [lrange $port 1 end]
 }
 
@@ -50,7 +47,7 @@ foreach {output input} {image_out_ image_in_ dram_write_out dram_write_in} {
     incr found
   }
   if {$found == 0} {
-    fail "no ports ${output}* in $model"
+    fail "no ports ${output}* in $late_model"
   }
 }
 foreach name [dict keys $ports] {
@@ -91,68 +88,72 @@ foreach {instance side} {u_lower lower u_upper upper} {
 puts $out "endmodule"
 close $out
 
-# Channel wire: a straight M5 wire of the channel's length on every crossing net, as one pi section. M5 is the
-# slower of the two pin layers.
-set resistance ""
-set capacitance ""
+# Channel wire
+# Each crossing net is a straight wire of the channel's length, one pi section. Setup takes it on M5 and hold
+# on M7, the slower and the faster of the two pin layers.
+set layers {}
 set stream [open $platform/setRC.tcl]
 while {[gets $stream line] >= 0} {
-  regexp {^set_layer_rc -layer M5 -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance
+  if {[regexp {^set_layer_rc -layer (M5|M7) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+    dict set layers $layer [list [expr {$ohms * $channel_length}] [expr {$farads * $channel_length}]]
+  }
 }
 close $stream
-if {$resistance eq ""} {
-  fail "no M5 values in $platform/setRC.tcl"
+if {[dict size $layers] != 2} {
+  fail "no M5 and M7 values in $platform/setRC.tcl"
 }
-set wire_resistance [expr {$resistance * $channel_length}]
-set wire_capacitance [expr {$capacitance * $channel_length}]
-set spef $directory/channel.spef
-set out [open $spef w]
-puts $out "*SPEF \"IEEE 1481-1998\""
-puts $out "*DESIGN \"balalaika_tgr_stack\""
-puts $out "*DATE \"\""
-puts $out "*VENDOR \"\""
-puts $out "*PROGRAM \"stack.tcl\""
-puts $out "*VERSION \"1\""
-puts $out "*DESIGN_FLOW \"\""
-puts $out "*DIVIDER /"
-puts $out "*DELIMITER :"
-puts $out "*BUS_DELIMITER \[ \]"
-puts $out "*T_UNIT 1 PS"
-puts $out "*C_UNIT 1 FF"
-puts $out "*R_UNIT 1 KOHM"
-puts $out "*L_UNIT 1 HENRY"
-set bits 0
-foreach crossing $crossings {
-  lassign $crossing output input msb lsb
-  if {$msb eq ""} {
-    set members [list [list $output $input]]
-  } else {
-    set members {}
-    for {set index [expr {min($msb, $lsb)}]} {$index <= max($msb, $lsb)} {incr index} {
-      lappend members [list "$output\[$index\]" "$input\[$index\]"]
+
+foreach layer {M5 M7} {
+  lassign [dict get $layers $layer] wire_resistance wire_capacitance
+  set out [open $directory/channel_$layer.spef w]
+  puts $out "*SPEF \"IEEE 1481-1998\""
+  puts $out "*DESIGN \"balalaika_tgr_stack\""
+  puts $out "*DATE \"\""
+  puts $out "*VENDOR \"\""
+  puts $out "*PROGRAM \"stack.tcl\""
+  puts $out "*VERSION \"1\""
+  puts $out "*DESIGN_FLOW \"\""
+  puts $out "*DIVIDER /"
+  puts $out "*DELIMITER :"
+  puts $out "*BUS_DELIMITER \[ \]"
+  puts $out "*T_UNIT 1 PS"
+  puts $out "*C_UNIT 1 FF"
+  puts $out "*R_UNIT 1 KOHM"
+  puts $out "*L_UNIT 1 HENRY"
+  set bits 0
+  foreach crossing $crossings {
+    lassign $crossing output input msb lsb
+    if {$msb eq ""} {
+      set members [list [list $output $input]]
+    } else {
+      set members {}
+      for {set index [expr {min($msb, $lsb)}]} {$index <= max($msb, $lsb)} {incr index} {
+        lappend members [list "$output\[$index\]" "$input\[$index\]"]
+      }
+    }
+    foreach member $members {
+      lassign $member driver load
+      puts $out ""
+      puts $out "*D_NET channel_$driver [format %.4f $wire_capacitance]"
+      puts $out "*CONN"
+      puts $out "*I u_lower:$driver O"
+      puts $out "*I u_upper:$load I"
+      puts $out "*CAP"
+      puts $out "1 u_lower:$driver [format %.4f [expr {$wire_capacitance / 2}]]"
+      puts $out "2 u_upper:$load [format %.4f [expr {$wire_capacitance / 2}]]"
+      puts $out "*RES"
+      puts $out "1 u_lower:$driver u_upper:$load [format %.5f $wire_resistance]"
+      puts $out "*END"
+      incr bits
     }
   }
-  foreach member $members {
-    lassign $member driver load
-    puts $out ""
-    puts $out "*D_NET channel_$driver [format %.4f $wire_capacitance]"
-    puts $out "*CONN"
-    puts $out "*I u_lower:$driver O"
-    puts $out "*I u_upper:$load I"
-    puts $out "*CAP"
-    puts $out "1 u_lower:$driver [format %.4f [expr {$wire_capacitance / 2}]]"
-    puts $out "2 u_upper:$load [format %.4f [expr {$wire_capacitance / 2}]]"
-    puts $out "*RES"
-    puts $out "1 u_lower:$driver u_upper:$load [format %.5f $wire_resistance]"
-    puts $out "*END"
-    incr bits
-  }
+  close $out
 }
-close $out
 
 read_verilog $netlist
 link_design balalaika_tgr_stack
-read_spef $spef
+read_spef -max $directory/channel_M5.spef
+read_spef -min $directory/channel_M7.spef
 create_clock -name clk_core -period 941 [get_ports clk_core]
 create_clock -name clk_fab -period 1876 [get_ports clk_fab]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
@@ -162,53 +163,28 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
 # would put the registers inside each model at time 0 instead and shift the pins by the model's clock tree
 # paths, early for one instance and late for the other.
 set_propagated_clock [all_clocks]
-puts [format "VIEWS: %s at %s, %d crossing bits, channel %.3f kohm %.3f fF" \
-  [file tail $model] $corner $bits $wire_resistance $wire_capacitance]
-
-# The model has one clock-to-output delay, the late one. Each crossing bit's hold slack is therefore also
-# given less the amount by which the flat block's early arrival at that output beats the model, from the
-# port figures of the same corner.
-set early {}
-foreach {file side} [list [setting VIEWS_FLAT] flat [setting VIEWS_FIGURES] model] {
-  need_file $file "port figures (VIEWS_FLAT, VIEWS_FIGURES)"
-  set stream [open $file]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^(setup|hold|late|early) (\S+) (rise|fall) (-?[0-9.]+)$} $line -> kind port transition slack]} {
-      fail "$file: can't parse '$line'"
-    }
-    if {$kind eq "early"} {
-      dict set early $side $port $transition $slack
-    }
-  }
-  close $stream
-}
-set spread {}
-dict for {port transitions} [dict get $early model] {
-  set worst 0.0
-  dict for {transition slack} $transitions {
-    if {![dict exists $early flat $port $transition]} {
-      fail "no flat early figure of $port $transition"
-    }
-    set worst [expr {max($worst, $slack - [dict get $early flat $port $transition])}]
-  }
-  dict set spread $port $worst
+puts [format "VIEWS: %s and %s at %s, %d crossing bits" [file tail $late_model] [file tail $early_model] \
+  $corner $bits]
+dict for {layer values} $layers {
+  puts [format "VIEWS: channel on %s, %.3f kohm and %.3f fF" $layer {*}$values]
 }
 
 # Setup and hold at every south input of the upper instance
 set out [open $report w]
-puts $out "Two stacked instances timed with [file tail $model]"
-puts $out [format "channel: %.0f um of M5, %.3f kohm and %.3f fF on each crossing net" \
-  $channel_length $wire_resistance $wire_capacitance]
+puts $out "Two stacked instances timed with [file tail $late_model] (setup) and [file tail $early_model] (hold)"
+dict for {layer values} $layers {
+  puts $out [format "channel for %s: %.0f um of %s, %.3f kohm and %.3f fF on each crossing net" \
+    [expr {$layer eq "M5" ? "setup" : "hold"}] $channel_length $layer {*}$values]
+}
 puts $out "clocks: at both instances' clock pins at 0 ps, over ideal top wires"
 puts $out ""
-puts $out [format "%-10s %-9s %5s %11s %10s %16s" path clock bits "setup (ps)" "hold (ps)" "hold less early"]
+puts $out [format "%-10s %-9s %5s %11s %10s" path clock bits "setup (ps)" "hold (ps)"]
 set failed 0
 set worst_pins {}
 foreach {label pattern clock} {broadcast image_in_* clk_core "DRAM bus" dram_write_in* clk_fab} {
   set pins [get_pins u_upper/$pattern]
   set setup ""
   set hold ""
-  set corrected ""
   set unconstrained {}
   foreach pin $pins {
     set setup_slack [get_property $pin slack_max]
@@ -218,37 +194,27 @@ foreach {label pattern clock} {broadcast image_in_* clk_core "DRAM bus" dram_wri
       lappend unconstrained [get_full_name $pin]
       continue
     }
-    regexp {^u_upper/(.*)$} [get_full_name $pin] -> input
-    set output [string map {image_in_ image_out_ dram_write_in dram_write_out} $input]
-    if {![dict exists $spread $output]} {
-      fail "no early spread for $output"
-    }
-    set less [expr {$hold_slack - [dict get $spread $output]}]
     if {$setup eq "" || $setup_slack < [lindex $setup 0]} {
       set setup [list $setup_slack [get_full_name $pin]]
     }
     if {$hold eq "" || $hold_slack < [lindex $hold 0]} {
       set hold [list $hold_slack [get_full_name $pin]]
     }
-    if {$corrected eq "" || $less < [lindex $corrected 0]} {
-      set corrected [list $less [get_full_name $pin]]
-    }
   }
   if {[llength $pins] == 0 || $setup eq ""} {
-    puts $out [format "%-10s %-9s %5d %11s %10s %16s" $label $clock 0 - - -]
+    puts $out [format "%-10s %-9s %5d %11s %10s" $label $clock 0 - -]
     puts "VIEWS STACK FAIL: no $label paths at $corner"
     incr failed
     continue
   }
-  puts $out [format "%-10s %-9s %5d %11.1f %10.1f %16.1f" $label $clock [llength $pins] \
-    [lindex $setup 0] [lindex $hold 0] [lindex $corrected 0]]
-  puts [format "VIEWS STACK %s %s: %d bits, setup %.1f ps, hold %.1f ps, hold less early %.1f ps" \
-    $corner $label [llength $pins] [lindex $setup 0] [lindex $hold 0] [lindex $corrected 0]]
+  puts $out [format "%-10s %-9s %5d %11.1f %10.1f" $label $clock [llength $pins] [lindex $setup 0] [lindex $hold 0]]
+  puts [format "VIEWS STACK %s %s: %d bits, setup %.1f ps at %s, hold %.1f ps at %s" $corner $label \
+    [llength $pins] [lindex $setup 0] [lindex $setup 1] [lindex $hold 0] [lindex $hold 1]]
   if {[llength $unconstrained]} {
     puts "VIEWS STACK FAIL: [llength $unconstrained] $label inputs have no path, e.g. [lindex $unconstrained 0]"
     incr failed
   }
-  foreach value [list $setup $hold $corrected] {
+  foreach value [list $setup $hold] {
     if {[lindex $value 0] < 0} {
       puts "VIEWS STACK FAIL: negative slack [format %.1f [lindex $value 0]] ps at [lindex $value 1]"
       incr failed
