@@ -1107,7 +1107,8 @@ def check():
         fresh = Path(scratch)
         generate(fresh)
         expected = sorted(path.name for path in fresh.iterdir())
-        present = sorted(path.name for path in CASES.iterdir()) if CASES.is_dir() else []
+        # Sub-folders hold the inputs of other checks (scan, views), not cases
+        present = sorted(path.name for path in CASES.iterdir() if path.is_file()) if CASES.is_dir() else []
         problems = [f"missing {name}" for name in expected if name not in present]
         problems += [f"not generated: {name}" for name in present if name not in expected]
         problems += [f"differs: {name}" for name in expected
