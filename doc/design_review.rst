@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and saw only the requirements and the plan. Each finding below came with a
-failing case, and the plan in :doc:`specification` carries each fix. A second
-reading of the plan against the requirements added the cases R1 to R6. The
-last column names the test or run in this repository that covers the case.
-Bench runs are the ``+test=`` entries of ``design.json`` (see ``tb/README.rst``).
+The plan was reviewed before design work by reading it against the
+requirements. Each finding below came with a failing case, and the plan in
+:doc:`specification` carries each fix. A second reading of the plan against
+the requirements added the cases R1 to R6. The last column names the test or
+run in this repository that covers the case. Bench runs are the ``+test=``
+entries of ``design.json`` (see ``tb/README.rst``).
 
 Ordinary operation
 ------------------

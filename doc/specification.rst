@@ -371,6 +371,9 @@ The modes are ``func`` and ``shift``. The corners are ASAP7 SS (0.63 V,
 100 C), TT and FF. Each clock's insertion delay must be 350 ps or less and
 its skew 80 ps or less at SS.
 
+The timing exceptions of both modes, with the endpoints that each covers and
+the reason it holds, are in :doc:`constraints`.
+
 Each clock pin drives a strong root buffer at the west edge. Every register
 sits one clock driver below the tree: a clock gate copy for gated registers,
 a buffer for the rest. The flow clones each clock gate once for every group
@@ -517,43 +520,165 @@ which is why it has a stage of its own at LANES = 8.
 Size
 ----
 
-The planned size is about 50,000 placed cells. The estimate below counts the
-placed design at LANES = 8 and is replaced by the measured count of each run
-in ``runs/``.
+The plan counted about 50,000 placed cells at LANES = 8, or 51,600 in its
+estimate by unit. The design is larger. The frozen synthesis has 62,979
+standard cells, placement in run ``ct15`` has 64,499 (70,623 instances with
+the 6,114 tap cells and the ten SRAMs), and the routed ``ct15`` has 75,534,
+with fill and tap cells left out. Nothing was added or removed to bring the
+count nearer the plan.
 
-.. list-table:: Cell estimate at LANES = 8
+In the table a register or clock gate belongs to the unit named in its
+instance, and any other cell to the unit of the registers it feeds, or else
+of those that feed it. Hold and repair buffers therefore count with the unit
+whose path they sit on, and the plan's last two rows fall inside the units in
+the measured columns.
+
+.. list-table:: Cells by unit at LANES = 8, plan against the frozen synthesis and routed run ``ct15``
    :header-rows: 1
 
    * - Unit
      - Module
-     - Cells
+     - Plan
+     - Synthesis
+     - Routed
+     - Hold buffers in the routed count
    * - Lanes, with row-check state
      - ``tgr_lane``
      - 30,000
+     - 49,799
+     - 52,109
+     - 950
    * - Bank ports and SRAM wrappers
      - ``tgr_bank_port``, ``tgr_sram``
      - 3,000
+     - 8,568
+     - 15,607
+     - 6,683
    * - Sequencer and convergence
      - ``tgr_sequencer``
      - 1,500
+     - 541
+     - 561
+     - 27
    * - Loader and broadcast stage
      - ``tgr_loader``, ``tgr_image_stage``
      - 1,000
+     - 494
+     - 1,534
+     - 550
    * - DRAM write stage
      - ``tgr_dram_stage``
      - 800
+     - 640
+     - 1,792
+     - 173
    * - Register block and crossings
-     - ``tgr_regs``, ``tgr_config``, ``tgr_sync``, ``tgr_reset_sync``
+     - ``tgr_regs``, ``tgr_config``, ``tgr_sync``, ``tgr_reset_sync``,
+       ``tgr_event_port``
      - 2,500
+     - 1,821
+     - 2,070
+     - 130
    * - Result stream
      - ``tgr_result_stream``
      - 300
+     - 1,097
+     - 1,393
+     - 142
    * - SRAM input hold buffers
      -
      - 5,500
+     -
+     - in the bank ports
+     -
    * - Scan hold, port buffers, repeaters, clock tree
      -
      - 7,000
+     -
+     - in the units above, except the clock tree
+     -
+   * - Clock tree buffers and load cells
+     -
+     -
+     - 0
+     - 388
+     - 0
+   * - Tie cells and unassigned buffers
+     -
+     -
+     - 19
+     - 80
+     - 0
+   * - Total
+     -
+     - 51,600
+     - 62,979
+     - 75,534
+     - 8,655
+
+The causes, unit by unit:
+
+* Lanes. The plan underestimated the logic itself. Every lane holds two
+  copies of the ITI and speculative posterior logic, one per half word, and
+  the ABC speed script maps the wide adders into many small cells. Of the
+  synthesized cells 8,144 are flip-flops, 4,864 of them check state. The flow
+  adds 1,149 clock gate copies, 950 hold buffers and 120 scan enable leaves.
+* Bank ports. The plan's 3,000 cells were about the 2,566 flip-flops of the
+  read words, write words and addresses beside the banks. The selection in
+  front of the word registers (2,432 OA22) and an inverter behind most
+  flip-flops, since the kit's flip-flops have only an inverted output, add
+  5,982 cells. The routed count holds the SRAM input hold buffers that the
+  plan listed on their own, and 206 clock gate copies.
+* Loader and broadcast stage, DRAM write stage. Both are below the plan in
+  synthesis. The flow adds the buffers of the pass-through buses: 263 and
+  641 port buffers, 550 and 173 hold buffers, and on the DRAM write bus a
+  repair buffer on every bit (320) of the long corridor wires.
+* Result stream. Its four-entry queue of 65 bits and the 64-bit data
+  register make 362 flip-flops, against about 300 cells planned in all.
+* Sequencer, register block and crossings. Both are below the plan.
+
+.. list-table:: What the flow adds to the synthesized cells, routed ``ct15``
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Where
+   * - Hold buffers
+     - 8,655
+     - 6,472 on paths into SRAM inputs (898 of them also on a scan link or
+       a data input), 1,528 on scan links, 655 on other data inputs
+   * - Repair buffers
+     - 4,569
+     - from the repair in placement, after the clock tree and after global
+       routing, 3 of them cloned gates
+   * - Synthesis buffers removed
+     - -3,806
+     - by the repair in global placement, which then places its own
+   * - Clock gate copies
+     - 1,424
+     - one for each group of at most 16 nearby registers
+   * - Port buffers
+     - 1,095
+     - 641 on the DRAM write bus, 263 on the broadcast, 191 on the other
+       ports
+   * - Clock tree
+     - 388
+     - 326 root, repeater, hub, leaf and tree buffers, 62 load cells of the
+       tree builder
+   * - Scan enable tree
+     - 161
+     - leaf and branch buffers
+   * - Tie cells
+     - 69
+     -
+   * - Total
+     - 12,555
+     - 62,979 synthesized, 75,534 routed
+
+Scan adds no cells, because the scan flip-flops replace the 12,441
+flip-flops one for one, but it adds area. The synthesized cells cover
+8,948.4 um2 and the floorplan after the swap 9,858.4 um2. The routed
+standard cells of ``ct15`` cover 11,441.7 um2.
 
 LANES is 8 and is not chosen by cell count. At LANES = 4 an iteration takes
 1,024 cycles, which misses the 512-cycle iteration goal, and the floorplan

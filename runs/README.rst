@@ -4,8 +4,14 @@ Runs
 One row per flow run that decided something. WNS and TNS are setup at SS
 with 5% OCV and the clocks' uncertainty, from the flow's own report at the
 stage reached (ideal clocks before the tree). Area is the standard-cell area
-of the placed design. A dash means the figure was not measured in that run.
-The records below explain each step.
+of the run's database at that stage, with fill and tap cells left out, and
+the utilization, which counts standard cells, tap cells and SRAMs against
+the core as the flow's report does. Where a run's reports are gone and its
+record gives no figure, the area is marked not recorded. Commit is the flow
+commit that the run used, where its record names it or, for ``ct15r`` and
+``ct15``, the content keys of its stages. Otherwise it is the commit that
+recorded the run. A dash means the figure was not measured in that run. The
+records below explain each step.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +24,8 @@ The records below explain each step.
      - Overflow
      - DRC
      - Instances
+     - Area
+     - Commit
    * - run2
      - detailed placement
      - -1,591.9
@@ -26,6 +34,8 @@ The records below explain each step.
      - -
      - -
      - 68,040
+     - not recorded
+     - recorded in ``5115648``
    * - run3
      - detailed placement
      - -1,871.4
@@ -34,6 +44,8 @@ The records below explain each step.
      - -
      - -
      - 75,252
+     - 55.4% (cell area not recorded)
+     - recorded in ``5115648``
    * - run4
      - detailed placement
      - -1,448.4
@@ -42,6 +54,8 @@ The records below explain each step.
      - -
      - -
      - 73,709
+     - 54.8% (cell area not recorded)
+     - recorded in ``5115648``
    * - run5
      - detailed placement (clock tree stopped)
      - +4.4
@@ -50,6 +64,8 @@ The records below explain each step.
      - -
      - -
      - -
+     - not recorded
+     - recorded in ``5115648``
    * - r1
      - clock tree, failed in hold repair (RSZ-0060)
      - -
@@ -58,6 +74,8 @@ The records below explain each step.
      - -
      - -
      - -
+     - not recorded
+     - recorded in ``5115648``
    * - run6
      - clock tree
      - -
@@ -66,6 +84,8 @@ The records below explain each step.
      - -
      - -
      - -
+     - not recorded
+     - recorded in ``5115648``
    * - base
      - detailed placement
      - -53.8 (scan enable only), +11.4 functional
@@ -74,6 +94,8 @@ The records below explain each step.
      - 0 (global-route probe)
      - -
      - 70,570
+     - 55.0% (cell area not recorded, 8,948.4 um2 synthesized)
+     - ``5115648``
    * - base
      - clock tree and repair
      - +1.36 (flow report)
@@ -82,7 +104,8 @@ The records below explain each step.
      - -
      - -
      - 86,375
-
+     - not recorded
+     - recorded in ``bfe595b``
    * - base
      - global route
      - +0.095 (flow report)
@@ -91,6 +114,8 @@ The records below explain each step.
      - 0
      - -
      - -
+     - not recorded
+     - recorded in ``de5cc35``
    * - base
      - detailed route, stopped in the second pass
      - -
@@ -99,6 +124,8 @@ The records below explain each step.
      - -
      - 44,454 violations after the first pass
      - -
+     - not recorded
+     - recorded in ``a4a37f6``
    * - ct13
      - clock tree and repair
      - +0.48 (flow report)
@@ -107,6 +134,8 @@ The records below explain each step.
      - -
      - -
      - 80,319
+     - not recorded
+     - ``de5cc35``
    * - ct13
      - global route
      - +0.258 (flow report)
@@ -115,6 +144,8 @@ The records below explain each step.
      - 0
      - -
      - -
+     - not recorded
+     - ``de5cc35``, recorded in ``7e2f241``
    * - ct13
      - detailed route and GDS
      - -
@@ -123,6 +154,8 @@ The records below explain each step.
      - -
      - 0 router violations
      - 195,319 with fill
+     - 11,305.7 um2 (sign-off), utilization not recorded
+     - ``de5cc35``, recorded in ``d502b80``
    * - ct14
      - clock tree and repair, output buffers at their pins
      - +0.48 (flow report)
@@ -131,6 +164,8 @@ The records below explain each step.
      - -
      - -
      - 80,447
+     - not recorded
+     - ``7e2f241``
    * - ct15r
      - detailed route, stopped at 20% of the first pass (DRT-0255)
      - +14.5 (flow report, global route)
@@ -139,6 +174,8 @@ The records below explain each step.
      - 0
      - 33 unroutable SRAM pins
      - -
+     - 11,422.6 um2, 58.4% (global route)
+     - ``dce111a``, recorded in ``f07f7ef``
    * - ct15
      - clock tree and repair
      - +20.0 (flow report)
@@ -147,6 +184,8 @@ The records below explain each step.
      - -
      - -
      - -
+     - 11,383.0 um2, 58.8%
+     - ``0ef5578``, recorded in ``f07f7ef``
    * - ct15
      - global route
      - +14.5 (flow report)
@@ -155,6 +194,8 @@ The records below explain each step.
      - 0
      - -
      - -
+     - 11,441.7 um2, 59.0%
+     - ``0ef5578``, recorded in ``f07f7ef``
    * - ct15
      - detailed route, setup ECO, GDS
      - +10.6 (sign-off, SS)
@@ -163,6 +204,8 @@ The records below explain each step.
      - -
      - 0 router violations
      - 75,534 standard cells
+     - 11,441.7 um2, 59.0%
+     - ``0ef5578``, ECO of ``11ef830``, recorded in ``f07f7ef``
 
 Records
 -------
