@@ -31,3 +31,12 @@ vt-check:
 
 lanes4:
 	scripts/lanes4.sh
+
+# Reports beside the checks: hold buffers by path class on the latest database, and the worst slack per clock,
+# mode and corner of the last whole sign-off run
+.PHONY: hold-buffers slack-table
+hold-buffers:
+	TGR_HOLD_DB=$(CLOCK_DB) $(CHECKS_OPENROAD) scripts/hold_buffers.tcl
+
+slack-table:
+	$(PYTHON) scripts/slack_table.py build/signoff/balalaika_tgr
