@@ -38,9 +38,10 @@ The database is ``6_final.odb`` of the run named by ``FLOW_VARIANT``
 (``base`` by default) when it exists, and ``4_cts.odb`` otherwise, in which
 case the wires are estimated from placement and no constraints are written.
 ``VIEWS_DB`` and ``VIEWS_SPEF`` select another database and SPEF, and
-``VIEWS_DIR`` another build folder. Every figure on this page comes from the
-routed run ``ct15`` with the flow's SPEF (``make views views-compare
-views-stack FLOW_VARIANT=ct15``).
+``VIEWS_DIR`` another build folder. The figures on this page come from
+routed runs with the flow's SPEF, each table naming its run: ``ct16`` from
+``make signoff-record FLOW_VARIANT=ct16``, and ``ct15`` from ``make views
+views-compare views-stack FLOW_VARIANT=ct15``.
 
 Every session that reads the block loads the kit's RVT, LVT and SLVT
 libraries of its corner, with the dates that sign-off uses, and the SRAM's
@@ -124,7 +125,7 @@ the flat one. It is counted positive where the model is pessimistic. The
 check fails if any setup, hold, late or early clock-to-output arc differs by
 more than 10 ps or is timed on one side only.
 
-.. list-table:: Models against flat STA, ``ct15`` with its SPEF
+.. list-table:: Models against flat STA, ``ct16`` with its SPEF
    (worst difference in ps, and its arc)
    :header-rows: 1
 
@@ -145,16 +146,17 @@ more than 10 ps or is timed on one side only.
      - 0.00
    * - clock to output, late
      - 1,142
-     - -1.11 (``scan_out[16]``)
-     - -1.09 (``scan_out[16]``)
-     - -1.06 (``scan_out[16]``)
+     - -1.05 (``dram_write_out[209]``)
+     - -1.02 (``dram_write_out[209]``)
+     - -1.02 (``image_out_last``)
    * - clock to output, early
      - 1,142
-     - +1.07 (``scan_out[16]``)
-     - +1.07 (``scan_out[16]``)
-     - +1.05 (``scan_out[16]``)
+     - +1.09 (``dram_write_out[209]``)
+     - +1.02 (``dram_write_out[209]``)
+     - +1.01 (``image_out_last``)
 
-All 4,376 arcs lie within 10 ps at every corner.
+All 4,376 arcs lie within 10 ps at every corner, as they did on ``ct15``
+(worst 1.11 ps, on ``scan_out[16]``).
 
 The check was seen to fail on a damaged early model.
 ``tests/cases/views/bad_model.py`` writes an early model that is the late one
@@ -219,7 +221,7 @@ by the model's clock tree path, the minimum for one instance and the maximum
 for the other, which makes the crossing optimistic by the spread of the
 block's clock tree.
 
-.. list-table:: Two stacked instances, ``ct15`` models (worst slack in ps)
+.. list-table:: Two stacked instances, ``ct16`` models (worst slack in ps)
    :header-rows: 1
 
    * - Corner
@@ -232,32 +234,32 @@ block's clock tree.
      - broadcast
      - ``clk_core``
      - 132
-     - 453.6
-     - 237.9
+     - 446.7
+     - 256.4
    * - SS
      - DRAM bus
      - ``clk_fab``
      - 320
-     - 1,482.1
-     - 155.4
+     - 1,482.8
+     - 156.7
    * - FF
      - broadcast
      - ``clk_core``
      - 132
-     - 670.3
-     - 122.3
+     - 667.8
+     - 132.0
    * - FF
      - DRAM bus
      - ``clk_fab``
      - 320
-     - 1,617.6
-     - 79.1
+     - 1,617.9
+     - 79.9
 
 Both crossings meet setup and hold at both corners. The hold slack is the
 clock skew that the top may leave between neighbouring instances with the
-upper one later: 122.3 ps on ``clk_core`` and 79.1 ps on ``clk_fab``, both
+upper one later: 132.0 ps on ``clk_core`` and 79.9 ps on ``clk_fab``, both
 at FF, less whatever on-chip variation the top assigns to these paths. The
-setup slack bounds the skew the other way (453.6 ps and 1,482.1 ps at SS).
+setup slack bounds the skew the other way (446.7 ps and 1,482.8 ps at SS).
 The check fails on a negative slack or on a south input without a path.
 
 Hand-off constraints
@@ -437,7 +439,8 @@ Open points
 * In ``shift`` the hand-off constraints read the reset path to the AHB
   outputs up to 285 ps more optimistically than sign-off, as described
   above. The check lists these arcs instead of failing on them.
-* No routed database with RVT cells exists yet. The ``ct15`` netlist with
+* The routed ``ct16`` holds 7 RVT cells, and every views session timed it.
+  Before that run, the ``ct15`` netlist with
   its 17,192 ``BUFx2`` and ``INVx1`` cells changed to RVT was timed in the
   plain ``sta`` session at SS with the hand-off constraints, and gave all
   4,376 port slacks. The OpenROAD sessions stop on any cell without a

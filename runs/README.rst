@@ -206,6 +206,46 @@ records below explain each step.
      - 75,534 standard cells
      - 11,441.7 um2, 59.0%
      - ``0ef5578``, ECO of ``11ef830``, recorded in ``f07f7ef``
+   * - ct15e
+     - hold ECO tried on the routed ``ct15``
+     - +10.6 (ECO's extraction)
+     - -
+     - +0.4 ps at FF (ECO's extraction), 59 cells to RVT
+     - -
+     - -
+     - -
+     - not recorded
+     - ``7f607ee``
+   * - ct16
+     - clock tree and repair
+     - +20.0 (flow report)
+     - -
+     - +9.8 ps, 8,693 hold buffers
+     - -
+     - -
+     - -
+     - not recorded
+     - ``7f607ee``
+   * - ct16
+     - global route
+     - +20.1 (flow report)
+     - -
+     - +10.0 ps, 407 more hold buffers
+     - 0
+     - -
+     - -
+     - not recorded
+     - ``7f607ee``
+   * - ct16
+     - detailed route, setup and hold ECO, GDS
+     - +10.0 (sign-off, SS)
+     - 0
+     - +3.3 ps at FF (sign-off)
+     - -
+     - 0 router violations
+     - 75,924 standard cells
+     - 11,452.2 um2 (sign-off)
+     - ``7f607ee``, sign-off from ``b6a580f``
 
 Records
 -------
@@ -225,11 +265,14 @@ Records
 * ``08_signoff_ct13.rst``: the first whole sign-off run, on ``ct13``.
 * ``09_ct15.rst``: the ground rail, scan port buffers, repair margins and
   the setup ECO on the routed database (``ct15r``, ``ct15``), and the whole
-  sign-off run on ``ct15``; ``signoff.csv`` holds its figures, written with
-  ``--record``.
+  sign-off run on ``ct15``.
+* ``10_ct16.rst``: scan-enable leaves for the gate clones, the hold margin
+  across clock halves and from ports, RVT hold swaps in the ECO, and the
+  whole sign-off run on ``ct16``; ``signoff.csv`` holds its figures, written
+  with ``--record``.
 
-``layout.png`` shows the routed run ``ct15``, made by ``make layout-picture
-FLOW_VARIANT=ct15``: the SRAM row in grey along the south edge, each lane in
+``layout.png`` shows the routed run ``ct16``, made by ``make layout-picture
+FLOW_VARIANT=ct16``: the SRAM row in grey along the south edge, each lane in
 its own colour above it, the bank ports in teal in the SRAM channels, the
 DRAM write stage in green in the east corridor and the north-east corner,
 and fill cells in light grey.
