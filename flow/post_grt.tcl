@@ -1,6 +1,13 @@
 # After the flow's repair at global route: the setup and hold repair that follows its slew repair clones gates
 # and adds hold buffers without looking at slew, which left 161 pins over the limit at sign-off (run ct13).
-repair_design_helper
+#
+# This repair keeps a larger slew margin than the flow's 20%. On run ct16 the slew that sign-off read at SS on
+# the routed wires was up to 1.39 times this stage's estimate on the pins above 300 ps, and up to 1.52 times on
+# the pins above 200 ps; with 20% (256 ps) four pins on two long nets ended between 326 and 338 ps against the
+# 320 ps limit. With 35% every pin here stays at or under 208 ps, and 208 ps times 1.52 is 316 ps.
+set grt_slew_margin 35
+puts "Global-route slew repair with a margin of $grt_slew_margin%"
+repair_design -slew_margin $grt_slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
 
 global_route -start_incremental
 detailed_placement
