@@ -34,9 +34,21 @@ lanes4:
 
 # Reports beside the checks: hold buffers by path class on the latest database, and the worst slack per clock,
 # mode and corner of the last whole sign-off run
-.PHONY: hold-buffers slack-table
+.PHONY: hold-buffers slack-table slew-ratio
 hold-buffers:
 	TGR_HOLD_DB=$(CLOCK_DB) $(CHECKS_OPENROAD) scripts/hold_buffers.tcl
 
 slack-table:
 	$(PYTHON) scripts/slack_table.py build/signoff/balalaika_tgr
+
+# Routed slew at SS (sign-off's parasitics) against the global-route estimate, pin by pin
+SLEW_WORK = $(abspath build/slew_ratio/$(FLOW_VARIANT))
+SLEW_SPEF ?= $(abspath build/signoff/balalaika_tgr/parasitics/SS.spef)
+slew-ratio:
+	mkdir -p $(SLEW_WORK)
+	rm -f $(SLEW_WORK)/estimate.txt $(SLEW_WORK)/routed.txt
+	$(FLOW_MAKE) NUM_CORES=4 run RUN_SCRIPT=$(abspath scripts/slew_dump.tcl) RUN_LOG_NAME_STEM=slew_estimate \
+	  TGR_SLEW_DB=5_1_grt.odb TGR_SLEW_SDC=5_1_grt.sdc TGR_SLEW_SPEF= TGR_SLEW_OUT=$(SLEW_WORK)/estimate.txt
+	$(FLOW_MAKE) NUM_CORES=4 TGR_RVT=1 run RUN_SCRIPT=$(abspath scripts/slew_dump.tcl) RUN_LOG_NAME_STEM=slew_routed \
+	  TGR_SLEW_DB=6_final.odb TGR_SLEW_SDC=6_final.sdc TGR_SLEW_SPEF=$(SLEW_SPEF) TGR_SLEW_OUT=$(SLEW_WORK)/routed.txt
+	$(PYTHON) scripts/slew_ratio.py $(SLEW_WORK)/estimate.txt $(SLEW_WORK)/routed.txt
