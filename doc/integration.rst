@@ -6,9 +6,10 @@ in one column, two instances per actuator. This page lists what the chip
 level must provide and what it can rely on. Port timing and register
 behaviour are in :doc:`interface`, the sizes behind the figures are in
 :doc:`specification`, and the hand-off files and their checks are in
-:doc:`views`. Figures come from the routed run ``ct16``, except the pin and
-chain tables, which were read on ``ct15``. The two runs share their
-floorplan, placement and scan chains.
+:doc:`views`. Figures come from the release run (commit ``741f660``,
+``runs/11_release.rst``), except the pin and chain tables, which were read
+on ``ct15``. The two runs share their floorplan, placement and scan chains,
+since the release run rebuilt them from the same files.
 
 The column of four
 ------------------
@@ -77,26 +78,26 @@ the clock pins of two neighbouring instances is bounded by the worst slack
 of those checks, for each clock and in each direction:
 
 .. list-table:: Skew allowed between neighbouring instances' clock pins
-   (``ct16``, stacked models, no on-chip variation)
+   (release run, stacked models, no on-chip variation)
    :header-rows: 1
 
    * - Clock
      - Upper instance later, at most (hold, FF)
      - Upper instance earlier, at most (setup, SS)
    * - ``clk_core``
-     - 132.0 ps
-     - 446.7 ps
+     - 131.9 ps
+     - 447.7 ps
    * - ``clk_fab``
-     - 79.9 ps
-     - 1,482.8 ps
+     - 79.6 ps
+     - 1,486.9 ps
 
 The models carry no on-chip variation, so the SoC must take its own
 derates on the channel paths out of these figures. The clock pins' own
 insertion delay is in the models as clock tree path arcs. At SS in ``ct15``
 (rising edge) they ran from 263 to 333 ps on ``clk_core`` and from 219 to
-280 ps on ``clk_fab``. In ``ct16`` the routed tree reaches the registers
-and SRAMs between 284.5 and 343.1 ps on ``clk_core`` and between 233.1 and
-282.0 ps on ``clk_fab`` (``make clock-check``). It is equal in every instance because the instances are identical.
+280 ps on ``clk_fab``. In the release run the routed tree reaches the
+registers and SRAMs between 284.6 and 343.2 ps on ``clk_core`` and between
+233.2 and 285.6 ps on ``clk_fab`` (``make clock-check``). It is equal in every instance because the instances are identical.
 
 Both resets are asynchronous and sampled by three flip-flops of their own
 domain, so each reset must be held low for at least four cycles of its
@@ -127,8 +128,8 @@ nothing else, and M1 to M7 are blocked over the whole block. The SoC grid
 joins the straps from above.
 
 The block was held to the specification's 3% static IR-drop limit as if it
-were the only level, with its supply fed at its own M9 pins. ``ct16``
-reaches 2.86% (20.0 mV) with 6 mW in each SRAM, which is an estimate because
+were the only level, with its supply fed at its own M9 pins. The release
+run reaches 2.85% (19.9 mV) on VDD and 1.70% on VSS with 6 mW in each SRAM, which is an estimate because
 the SRAM has only a typical model. The SoC grid's own drop down to the M9
 pins adds to this, so a cell in the block sees both, and the block leaves
 no part of the 3% to the SoC.

@@ -39,9 +39,10 @@ The database is ``6_final.odb`` of the run named by ``FLOW_VARIANT``
 case the wires are estimated from placement and no constraints are written.
 ``VIEWS_DB`` and ``VIEWS_SPEF`` select another database and SPEF, and
 ``VIEWS_DIR`` another build folder. The figures on this page come from
-routed runs with the flow's SPEF, each table naming its run: ``ct16`` from
-``make signoff-record FLOW_VARIANT=ct16``, and ``ct15`` from ``make views
-views-compare views-stack FLOW_VARIANT=ct15``.
+routed runs with the flow's SPEF, each table naming its run: the release
+run from ``make signoff-record`` at commit ``741f660``
+(``runs/11_release.rst``), and ``ct15`` from ``make views views-compare
+views-stack FLOW_VARIANT=ct15``.
 
 Every session that reads the block loads the kit's RVT, LVT and SLVT
 libraries of its corner, with the dates that sign-off uses, and the SRAM's
@@ -125,7 +126,7 @@ the flat one. It is counted positive where the model is pessimistic. The
 check fails if any setup, hold, late or early clock-to-output arc differs by
 more than 10 ps or is timed on one side only.
 
-.. list-table:: Models against flat STA, ``ct16`` with its SPEF
+.. list-table:: Models against flat STA, release run with its SPEF
    (worst difference in ps, and its arc)
    :header-rows: 1
 
@@ -146,17 +147,17 @@ more than 10 ps or is timed on one side only.
      - 0.00
    * - clock to output, late
      - 1,142
-     - -1.05 (``dram_write_out[209]``)
-     - -1.02 (``dram_write_out[209]``)
-     - -1.02 (``image_out_last``)
+     - -1.01 (``image_out_last``)
+     - -1.00 (``image_out_last``)
+     - -1.03 (``image_out_last``)
    * - clock to output, early
      - 1,142
-     - +1.09 (``dram_write_out[209]``)
-     - +1.02 (``dram_write_out[209]``)
-     - +1.01 (``image_out_last``)
+     - +0.99 (``image_out_last``)
+     - +0.99 (``image_out_last``)
+     - +1.02 (``image_out_last``)
 
-All 4,376 arcs lie within 10 ps at every corner, as they did on ``ct15``
-(worst 1.11 ps, on ``scan_out[16]``).
+All 4,376 arcs lie within 10 ps at every corner, as they did on ``ct16``
+(worst 1.09 ps) and ``ct15`` (worst 1.11 ps, on ``scan_out[16]``).
 
 The check was seen to fail on a damaged early model.
 ``tests/cases/views/bad_model.py`` writes an early model that is the late one
@@ -221,7 +222,7 @@ by the model's clock tree path, the minimum for one instance and the maximum
 for the other, which makes the crossing optimistic by the spread of the
 block's clock tree.
 
-.. list-table:: Two stacked instances, ``ct16`` models (worst slack in ps)
+.. list-table:: Two stacked instances, release run models (worst slack in ps)
    :header-rows: 1
 
    * - Corner
@@ -234,32 +235,32 @@ block's clock tree.
      - broadcast
      - ``clk_core``
      - 132
-     - 446.7
-     - 256.4
+     - 447.7
+     - 256.3
    * - SS
      - DRAM bus
      - ``clk_fab``
      - 320
-     - 1,482.8
-     - 156.7
+     - 1,486.9
+     - 156.0
    * - FF
      - broadcast
      - ``clk_core``
      - 132
-     - 667.8
-     - 132.0
+     - 667.7
+     - 131.9
    * - FF
      - DRAM bus
      - ``clk_fab``
      - 320
-     - 1,617.9
-     - 79.9
+     - 1,620.7
+     - 79.6
 
 Both crossings meet setup and hold at both corners. The hold slack is the
 clock skew that the top may leave between neighbouring instances with the
-upper one later: 132.0 ps on ``clk_core`` and 79.9 ps on ``clk_fab``, both
+upper one later: 131.9 ps on ``clk_core`` and 79.6 ps on ``clk_fab``, both
 at FF, less whatever on-chip variation the top assigns to these paths. The
-setup slack bounds the skew the other way (446.7 ps and 1,482.8 ps at SS).
+setup slack bounds the skew the other way (447.7 ps and 1,486.9 ps at SS).
 The check fails on a negative slack or on a south input without a path.
 
 Hand-off constraints
@@ -331,7 +332,7 @@ shift-mode arcs listed with their reason in ``scripts/views/sdc_known.txt``
 (below), which it prints apart.
 
 .. list-table:: Hand-off constraints against the sign-off procedures,
-   ``ct15``, 4,376 port slacks in each case (worst difference in ps)
+   release run, 4,376 port slacks in each case (worst difference in ps)
    :header-rows: 1
 
    * - Mode
@@ -339,17 +340,18 @@ shift-mode arcs listed with their reason in ``scripts/views/sdc_known.txt``
      - TT
      - FF
    * - ``func``
-     - 0.00, pass
-     - 0.00, pass
-     - 0.00, pass
+     - within 1 ps, pass
+     - within 1 ps, pass
+     - within 1 ps, pass
    * - ``shift``
-     - -284.59 (``rst_fab_n``), pass with 4 arcs explained
-     - -230.41 (``rst_fab_n``), pass with 4 arcs explained
-     - -202.37 (``rst_fab_n``), pass with 5 arcs explained
+     - -279.07 (``rst_fab_n``), pass with 4 arcs explained
+     - -224.92 (``rst_fab_n``), pass with 4 arcs explained
+     - -197.17 (``rst_fab_n``), pass with 4 arcs explained
 
-In ``func`` every port slack agrees to the last digit at every corner. In
-``shift`` all agree except four or five: ``rst_fab_n`` and, at up to
-42.7 ps, ``ahb_hreadyout`` and ``ahb_hresp``. With ``test_mode`` high the
+In ``func`` every port slack agrees within 1 ps at every corner (on
+``ct15`` they agreed to the last digit). In ``shift`` all agree except four:
+``rst_fab_n``, rising and falling, and, at up to 29.9 ps, ``ahb_hreadyout``
+and ``ahb_hresp``. With ``test_mode`` high the
 reset acts on the register block directly, so a path runs from
 ``rst_fab_n`` through logic to both AHB outputs, under the reset's
 ``set_max_delay -ignore_clock_latency``. On that path OpenSTA keeps the
@@ -360,7 +362,8 @@ path by the ``clk_fab`` arrival, with about 8.4 ns of slack left either way.
 Plain numbers cannot repeat that reading, so these arcs (setup of
 ``rst_fab_n``, late arrival at ``ahb_hreadyout`` and ``ahb_hresp``) are
 listed in ``scripts/views/sdc_known.txt``. The check prints them under their
-own heading and still fails on any other arc.
+own heading and still fails on any other arc. On ``ct15`` the same arcs
+differed by up to -284.59 ps (``rst_fab_n`` at SS) and 42.7 ps.
 
 Note that the plain numbers hold for this layout only, and for the corner in
 the file's name. A new routed run needs new hand-off constraints.
@@ -437,9 +440,9 @@ Open points
   that is left for it and for clock skew at the top.
 * ``VDD`` and ``VSS`` appear in the models as plain input pins without arcs.
 * In ``shift`` the hand-off constraints read the reset path to the AHB
-  outputs up to 285 ps more optimistically than sign-off, as described
+  outputs up to 279 ps more optimistically than sign-off (release run), as described
   above. The check lists these arcs instead of failing on them.
-* The routed ``ct16`` holds 7 RVT cells, and every views session timed it.
+* The routed release database holds 7 RVT cells, as ``ct16`` did, and every views session timed it.
   Before that run, the ``ct15`` netlist with
   its 17,192 ``BUFx2`` and ``INVx1`` cells changed to RVT was timed in the
   plain ``sta`` session at SS with the hand-off constraints, and gave all

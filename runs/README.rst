@@ -246,6 +246,56 @@ records below explain each step.
      - 75,924 standard cells
      - 11,452.2 um2 (sign-off)
      - ``7f607ee``, sign-off from ``b6a580f``
+   * - ct17
+     - global route, slew repair at 35% alone, on the clock tree of ``ct16``
+     - +20.1 (flow report)
+     - -
+     - -3.3 ps, a scan link
+     - 0
+     - -
+     - -
+     - not recorded
+     - ``697511b``
+   * - ct17
+     - global route, slew repair at 35%, hold repair, slew repair
+     - +20.1 (flow report)
+     - -
+     - +10.0 ps, 5 more hold buffers
+     - 0
+     - -
+     - -
+     - not recorded
+     - ``b6379ee``
+   * - release
+     - clock tree and repair, from an empty ``build/``
+     - +20.0 (flow report)
+     - -
+     - +9.8 ps, 8,693 hold buffers
+     - -
+     - -
+     - -
+     - not recorded
+     - ``b6379ee``
+   * - release
+     - global route
+     - +20.1 (flow report)
+     - -
+     - +10.0 ps, 412 more hold buffers
+     - 0
+     - -
+     - -
+     - not recorded
+     - ``b6379ee``
+   * - release
+     - detailed route, setup and hold ECO, GDS
+     - +10.1 (sign-off, SS)
+     - 0
+     - +3.9 ps at FF (sign-off)
+     - -
+     - 0 router violations
+     - 76,092 standard cells
+     - 11,478.7 um2, 59.0% (sign-off)
+     - ``b6379ee``, sign-off from ``741f660``
 
 Records
 -------
@@ -268,11 +318,14 @@ Records
   sign-off run on ``ct15``.
 * ``10_ct16.rst``: scan-enable leaves for the gate clones, the hold margin
   across clock halves and from ports, RVT hold swaps in the ECO, and the
-  whole sign-off run on ``ct16``; ``signoff.csv`` holds its figures, written
-  with ``--record``.
+  whole sign-off run on ``ct16``.
+* ``11_release.rst``: the slew margin at global route from the ratio of
+  routed to estimated slew, its trial (``ct17``), and the release run from
+  an empty ``build/`` with its whole sign-off, which passed;
+  ``signoff.csv`` holds its figures.
 
-``layout.png`` shows the routed run ``ct16``, made by ``make layout-picture
-FLOW_VARIANT=ct16``: the SRAM row in grey along the south edge, each lane in
+``layout.png`` shows the routed release run, made by ``make layout-picture``
+on its build: the SRAM row in grey along the south edge, each lane in
 its own colour above it, the bank ports in teal in the SRAM channels, the
 DRAM write stage in green in the east corridor and the north-east corner,
 and fill cells in light grey.

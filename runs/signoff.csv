@@ -1,15 +1,15 @@
 name,figure,value
 balalaika_tgr,bench_iteration_cycles,512
-balalaika_tgr,cell_area_um2,11452.2
+balalaika_tgr,cell_area_um2,11478.7
 balalaika_tgr,core_area_um2,43536.2
 balalaika_tgr,die_area_um2,44231.6
 balalaika_tgr,excepted_endpoints,5628
 balalaika_tgr,exceptions,12
-balalaika_tgr,hold_slack_ns,0.003281
+balalaika_tgr,hold_slack_ns,0.003921
 balalaika_tgr,max_delays_ns,12.817
 balalaika_tgr,period_ns,0.941
-balalaika_tgr,power_mw,124.357
-balalaika_tgr,setup_slack_ns,0.010015
+balalaika_tgr,power_mw,124.383
+balalaika_tgr,setup_slack_ns,0.01009
 balalaika_tgr,synth_cells,62979
 balalaika_tgr,timed_endpoints,56712
-balalaika_tgr,wire_length_um,828594
+balalaika_tgr,wire_length_um,829442

@@ -8,7 +8,7 @@ interference correction of the channel values, and streams out the hard
 decisions. It is one ASAP7 hard macro, `balalaika_tgr`, with ten 256 x 128
 SRAMs, built for 1.0625 GHz and stacked four high in the SoC.
 
-![Routed layout of run ct16, instances coloured by unit](runs/layout.png)
+![Routed layout of the release run, instances coloured by unit](runs/layout.png)
 
 The specification is `doc/specification.rst`, its timing exceptions
 `doc/constraints.rst`, the port and register contract `doc/interface.rst`,
@@ -16,54 +16,79 @@ the chip-level notes `doc/integration.rst`, the review of the plan
 `doc/design_review.rst` and the hand-off views `doc/views.rst`. Run records
 are in `runs/`.
 
-**Status: not signed off.** The full-size design (LANES = 8, ten SRAMs) is
-routed to GDS in run `ct16`, and a whole `signoff run` in both modes at SS,
-TT and FF passes every check except one: 4 pins at SS and 1 at TT are over
-the 320 ps slew limit (worst 337.8 ps), on two long signal nets whose routed
-slew exceeds the global-route estimate (`signoff/pending`,
-`runs/10_ct16.rst`). Setup and hold are met at every corner in both modes.
-The sign-off ended SIGNOFF OPEN with 27 checks passed. The figures below
-come from `make -j3 signoff-record FLOW_VARIANT=ct16` at commit `b6a580f`
-and a repeat of its sign-off run with `--record` (`runs/signoff.csv`), once a
-stale pending row was removed. That build reused the synthesis, floorplan
-and placement of run `ct15` because their stage keys were unchanged; a run
-from an empty `build/` was not made. The RTL is frozen at commit `054807a` with a
-257.58 x 171.72 um outline.
+**Status: signed off at release 1.0 (commit `741f660`).** The full-size
+design (LANES = 8, ten SRAMs) was built from an empty `build/` to GDS at
+commit `b6379ee`, and `make signoff-record` at `741f660`, which shares every
+flow input with it, reused that build: the whole `signoff run` in both modes
+at SS, TT and FF ended `SIGNOFF PASS balalaika_tgr: 28 passed`, and the
+project's own checks and the view checks passed in the same `make` run
+(Release 1.0 below). Nothing stands in `signoff/pending`. The figures below
+come from that release run (`runs/11_release.rst`, `runs/signoff.csv`). The RTL is frozen at commit `054807a` with a 257.58 x
+171.72 um outline.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup +10.0 ps (SS), +227.5 (TT), +287.1 (FF); hold +24.7, +15.6, +3.3 ps; equal in `func` and `shift` | `signoff run`, run `ct16` routed (`make slack-table`) |
-| `clk_fab` | 1.876 ns | setup +134.7 ps (SS), +298.2 (TT), +392.2 (FF); hold +25.4, +12.7, +5.3 ps; equal in `func` and `shift` | `signoff run`, run `ct16` routed |
-| Iteration | 4,096/LANES = 512 cycles | 512 cycles, measured on the ports | bench `workload`, `signoff run`, `ct16` |
-| Function | bit-exact against the model | 11 runs pass, 27 cases; gate-level runs pass on the synthesized and routed netlists | `signoff run` (bench, gatesim), run `ct16` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `signoff run`, `ct16` |
-| Coverage | 90% lines and branches | 100% lines, 99.4% branches | `signoff run`, `ct16` (also in CI) |
-| Size | about 50,000 placed cells (planned) | 62,979 cells synthesized, 75,924 standard cells routed, fill and taps left out; the plan is corrected by unit in `doc/specification.rst` | synthesis at RTL freeze, run `ct16` (`make vt-check`) |
-| Outline | width 1.5 x height, 52% utilization | 257.58 x 171.72 um (44,231.6 um2), fixed at RTL freeze; 11,452.2 um2 of standard cells | `signoff run`, run `ct16` |
-| SLVT share | 32% of cells or less | 9.35% (7,100 SLVT, 68,817 LVT, 7 RVT) | `make vt-check`, run `ct16` |
-| Scan | full scan, 16 + 2 chains | 18 chains, 12,441 flip-flops, 335 to 736 long; the shift simulation passes through every chain, and again with both resets toggling during the shift | `make scan-check`, run `ct16` |
-| Four-state reset | no control output unknown after reset | passes on RTL and on the synthesized netlist | `make xcheck` |
-| Clock insertion / skew | 350 ps / 80 ps per clock at SS | `clk_core` 343.1 / 58.6 ps, `clk_fab` 282.0 / 49.0 ps with the routed SPEF | `make clock-check`, run `ct16` |
-| Slew | 320 ps | 4 pins over at SS (worst 337.8 ps), 1 at TT, none at FF; open | `signoff run`, run `ct16` |
-| IR drop | 3% per rail, 6 mW per SRAM | 2.86% (20.0 mV) on the worse rail, both rails pass; an estimate, since the SRAM power is the stated 6 mW | `signoff run`, run `ct16` |
-| Liberty views | port arcs within 10 ps of flat STA | all 4,376 port arcs (setup, hold, late and early clock-to-output) within 10 ps at SS, TT and FF, worst 1.1 ps; hand-off constraints give the sign-off port slacks in `func`, and in `shift` except four or five listed reset-path arcs | `make views-compare`, run `ct16` |
-| Stacked pair | setup and hold met on both crossings at SS and FF | met with the models alone: broadcast setup +446.7 / hold +256.4 ps and DRAM bus +1,482.8 / +156.7 ps at SS; +667.8 / +132.0 and +1,617.9 / +79.9 ps at FF | `make views-stack`, run `ct16` |
-| DRC, LVS | clean | router: 0 violations; LVS (traced, the kit has no deck) and the sampled DRC windows pass | `signoff run`, run `ct16` |
-| LANES = 4 | builds and runs | 56,958 cells (generic synthesis), 1,024-cycle iteration, three bench runs pass | `make lanes4` |
+| `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup in `func` +10.1 ps (SS), +232.3 (TT), +286.7 (FF), in `shift` +6,650.6, +6,735.3, +6,784.6; hold +26.2, +15.4, +3.9 ps in both modes | `signoff run`, release run (`make slack-table`) |
+| `clk_fab` | 1.876 ns | setup in `func` +141.0 ps (SS), +305.6 (TT), +400.2 (FF), in `shift` +6,664.0, +6,729.4, +6,767.7; hold +25.8, +13.0, +3.9 ps in both modes | `signoff run`, release run |
+| Iteration | 4,096/LANES = 512 cycles | 512 cycles, measured on the ports | bench `workload`, `signoff run`, release run |
+| Function | bit-exact against the model | 11 bench runs pass; gate-level runs of all 11 pass on the synthesized and the routed netlist from four initial states | `signoff run` (bench, gatesim), release run |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `signoff run`, release run |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | `signoff run`, release run (also in CI) |
+| Size | about 50,000 placed cells (planned) | 62,979 cells synthesized, 76,092 standard cells routed, fill and taps left out; the plan is corrected by unit in `doc/specification.rst` | synthesis at RTL freeze, release run (`make vt-check`) |
+| Outline | width 1.5 x height, 52% utilization | 257.58 x 171.72 um (44,231.6 um2), fixed at RTL freeze; 11,478.7 um2 of standard cells, 59.0% utilization with the SRAMs and taps | `signoff run`, release run |
+| SLVT share | 32% of cells or less | 9.32% (7,088 SLVT, 68,997 LVT, 7 RVT) | `make vt-check`, release run |
+| Scan | full scan, 16 + 2 chains | 18 chains, 12,441 flip-flops, 335 to 736 long; the shift simulation passes through every chain, and again with both resets toggling during the shift | `make scan-check`, release run |
+| Four-state reset | no control output unknown after reset | passes on RTL and on the synthesized netlist | `make xcheck`, release run |
+| Clock insertion / skew | 350 ps / 80 ps per clock at SS | `clk_core` 343.2 / 58.5 ps, `clk_fab` 285.6 / 52.5 ps with the routed SPEF | `make clock-check`, release run |
+| Slew | 320 ps | no pin over at any corner; worst 280.7 ps at SS, 256.6 at TT, 260.7 at FF | `signoff run`, release run |
+| IR drop | 3% per rail, 6 mW per SRAM | 2.85% (19.9 mV) on VDD, 1.70% on VSS; an estimate, since the SRAM power is the stated 6 mW | `signoff run`, release run |
+| Liberty views | port arcs within 10 ps of flat STA | all 4,376 port arcs (setup, hold, late and early clock-to-output) within 10 ps at SS, TT and FF, worst 1.03 ps; hand-off constraints give the sign-off port slacks within 1 ps in `func`, and in `shift` except four listed reset-path arcs | `make views-compare`, release run |
+| Stacked pair | setup and hold met on both crossings at SS and FF | met with the models alone: broadcast setup +447.7 / hold +256.3 ps and DRAM bus +1,486.9 / +156.0 ps at SS; +667.7 / +131.9 and +1,620.7 / +79.6 ps at FF | `make views-stack`, release run |
+| DRC, LVS | clean | router: 0 violations; LVS (traced, the kit has no deck) and the sampled DRC windows pass | `signoff run`, release run |
+| LANES = 4 | builds and runs | 56,958 cells (generic synthesis), 1,024-cycle iteration, three bench runs pass | `make lanes4`, release run |
 
-## Hand-off views
+## Release 1.0
 
-`make views` writes the hand-off set of the routed database into
-`build/views/out`: the GDS, the LEF abstract, the netlist, the SPEF, a late
-(setup) and an early (hold) Liberty model at SS, TT and FF, and the
-constraints of each mode and corner with plain-number port delays.
+Release 1.0 is commit `741f660`. Its `make signoff-record` gave every figure
+above and wrote `runs/signoff.csv`; the record is `runs/11_release.rst`.
+
+The flow was built from an empty `build/` on a clean clone of `b6379ee`
+(`make -j3 signoff-record SIGNOFF_JOBS=13`, variant `base`). That run's
+sign-off failed on one item only: the slew row left in `signoff/pending`,
+under which nothing failed any more. `741f660` removes the row and adds the
+`make slew-ratio` report, and changes no flow input, so `make signoff-record` on it in the same `build/` found
+every stage key unchanged, reran no flow stage, and ran the whole
+`signoff run`, the project's own checks and the views again:
+
+    SIGNOFF PASS balalaika_tgr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With everything passing, `signoff run signoff/balalaika_tgr.toml -j 8 -D
+variant=base --release --out build/signoff/release` was run on the same
+build, and its record check compared the figures with the new
+`runs/signoff.csv`:
+
+    SIGNOFF PASS balalaika_tgr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off views are built by `make views` (part of `make signoff`) from
+the routed database into `build/views/out`, and none is committed:
+
+| View | Files |
+|---|---|
+| Layout | `balalaika_tgr.gds` |
+| Abstract | `balalaika_tgr.lef` (pins on M5 and M7, supply pins on M9, obstructions on M1 to M7) |
+| Netlist | `balalaika_tgr.v` |
+| Parasitics | `balalaika_tgr.spef` |
+| Timing models | `balalaika_tgr_{SS,TT,FF}_late.lib` for setup, `balalaika_tgr_{SS,TT,FF}_early.lib` for hold |
+| Constraints | `balalaika_tgr_{func,shift}_{SS,TT,FF}.sdc`, port delays as plain numbers |
+
 `make views-compare` checks every port arc of the models and the hand-off
 constraints against flat STA on the routed block, and `make views-stack`
-times two stacked instances with the models alone (`doc/views.rst`). None
-of these files is committed. No release has been made, since the design is
-not signed off.
+times two stacked instances with the models alone (`doc/views.rst`).
+
+`signoff/pending` is empty. What stays open is listed under Known
+weaknesses below; none of it is a sign-off item.
 
 ## Building
 
@@ -81,7 +106,7 @@ the ASAP7 kit is used.
 | `make views`, `views-compare`, `views-stack` | hand-off views and their checks: the LEF check, every port arc early and late against flat STA, the hand-off constraints against the sign-off procedures, and two stacked instances (`doc/views.rst`) |
 | `make layout-picture` | `runs/layout.png` from the latest database of a run |
 | `make checks` | the project's own checks (`scripts/README.rst`) |
-| `make hold-buffers`, `make slack-table` | hold buffers of the latest database by path class; worst setup and hold per clock, mode and corner of the last sign-off run |
+| `make hold-buffers`, `make slack-table`, `make slew-ratio` | hold buffers of the latest database by path class; worst setup and hold per clock, mode and corner of the last sign-off run; routed slew against the global-route estimate, pin by pin |
 | `make lanes4` | synthesis and a model-compared bench run at LANES = 4 |
 
 `.ci/run` installs pytest and NumPy and calls `make ci`.
@@ -95,26 +120,29 @@ pin rules (`scripts/check_floorplan.tcl`).
 
 ## Known weaknesses
 
-- Four pins at SS and one at TT exceed the slew limit by up to 17.8 ps, on
-  two long signal nets of placement repair buffers (`runs/10_ct16.rst`).
-  The routed-database ECO can only swap threshold flavours: in this
-  OpenROAD the resizer finds no global route for some nets of a routed
-  database (RSZ-0074), so buffers cannot be added there, and SLVT drivers
-  leave 321 to 329 ps. The fix belongs at global route, which was not rerun.
-- Hold at FF is met by 3.3 ps. The 10 ps flow margin on registers that
-  capture from a port or across the clock halves was set from `ct15`, but
-  the register-block path lost 23 ps from the global-route estimate to the
-  routed extraction in `ct16`, and RVT swaps in the ECO closed the rest.
-- The figures come from a sign-off build that reused the cached synthesis,
-  floorplan and placement (unchanged stage keys), not from an empty
-  `build/`.
-- The design is 51% above the planned 50,000 cells after routing, mostly
+- Hold at FF is met by 3.9 ps on both clocks. Before the routed-database
+  ECO the register-block input `u_regs.iti_byte[5].value[6]` read -6.7 ps
+  and a bank-port held address -2.8 ps on the ECO's extraction, although the
+  global-route repair had left them at +10 ps with the flow's 10 ps margin;
+  seven RVT swaps closed them (`runs/11_release.rst`).
+- Setup at SS is met by 10.1 ps, the ECO's own target. The global-route
+  repair left +20.1 ps, and the routed extraction read -9.0 ps before the
+  ECO's threshold swaps.
+- The global-route slew margin (35%) rests on one run's ratio of routed to
+  estimated slew (up to 1.52 in `ct16`); the release run's worst routed slew
+  is 280.7 ps.
+- The release figures come from a sign-off at `741f660` on the flow results
+  that the clean build of `b6379ee` made, since the two commits share every
+  flow input; the flow was not run again from an empty `build/` at
+  `741f660`.
+- The design is 52% above the planned 50,000 cells after routing, mostly
   in the lanes and the bank ports (`doc/specification.rst`, Size). LANES
   stays 8, since 4 lanes miss the 512-cycle iteration goal.
-- Detailed routing takes 93 minutes on 14 threads and 35.6 GB.
+- Detailed routing takes 105 minutes on 14 threads and 35.1 GB (release
+  run).
 - In `shift` the plain-number hand-off constraints read the reset path to
-  `ahb_hreadyout` and `ahb_hresp` up to 285 ps more optimistically than
-  sign-off; `views-sdc-check` lists those arcs (`scripts/views/sdc_known.txt`).
+  `ahb_hreadyout` and `ahb_hresp` up to 279 ps more optimistically than
+  sign-off (release run); `views-sdc-check` lists those arcs (`scripts/views/sdc_known.txt`).
 - The scan check simulates without cell delays and finds only scan flops;
   the shift-mode reset exceptions rest on that simulation and on the
   netlist having no other flop (`doc/constraints.rst`). No mode times a
