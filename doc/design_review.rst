@@ -204,3 +204,104 @@ Second reading
      - medium
      - LANES is fixed at 8. The state flip-flop count is 4,864.
      - bench figure ``iteration_cycles`` against the goal in ``signoff``
+
+Release 1.1: drop count crossing
+--------------------------------
+
+The change that makes ``DROPPED`` count every drop adds a crossing, so its
+plan was reviewed in the same way. E1 to E4 were found by reading the change
+against the requirements. E5 to E9 came from a reading by someone who had
+no part in the plan, who worked the failing cases step by step and in a
+small simulation of the crossing with random clock phases and metastable
+first stages. The fixes are in :doc:`specification` (Drop count crossing)
+and :doc:`interface` (``TILE_COUNT``), and in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A request rises carrying 16, the first ``clk_fab`` stage takes it,
+       and a core reset two cycles later clears a carried count that has a
+       reset. ``TILE_DROPPED`` is set while ``DROPPED`` gains 0, and with the
+       reset edge near the sampling edge the adder can take a mix of old and
+       new values, so ``DROPPED`` can fall.
+     - high
+     - The carried count has no reset and loads only when a request rises.
+       A core reset during a handshake counts its number in full or not at
+       all.
+     - bench run ``drop_count`` (core reset swept over one handshake)
+   * - E2
+     - Eleven release runs and four new ones make 15, over the bench's limit
+       of 12, and a bench that reads signals inside the design fails the
+       sign-off bench rules.
+     - medium
+     - One new run holds every new sequence and reads ports only. The
+       saturation check is an assertion in the RTL.
+     - bench run ``drop_count``, assertion in ``tgr_drop_port``
+   * - E3
+     - Incremental detailed routing also reroutes neighbouring nets and clock
+       trunks, and resized start cells move in detailed placement. Goals
+       fixed from the synthesis alone then fail, and rerouted neighbours
+       (``done_count`` holds the +3.9 ps hold path at FF) go unrepaired.
+     - medium
+     - Start cells change only by threshold swaps. The threshold-swap round
+       of the release runs on the ECO database for every endpoint. The
+       rerouted-net goal comes from a trial route.
+     - ``make eco1``, ``runs/12_eco1.rst``, sign-off goals and slack at
+       ``balalaika_tgr_eco1``
+   * - E4
+     - A flop that the patch removes is stitched, its QN driving the next
+       SI. Sweeping only undriven gates keeps it and its cone, and deleting
+       it by hand leaves the next SI open and the chain list stale.
+     - medium
+     - The ECO joins the flop before it straight to the flop after it,
+       removes the flop and its cone, rewrites the chain list and repairs
+       hold on the new link.
+     - ``make eco1-scan-check``, shift-mode hold at sign-off
+   * - E5
+     - The four-state check compiles the RTL as Verilog-2005, so the new
+       assertion stops it with a syntax error and the check cannot run.
+     - medium
+     - ``scripts/xcheck.sh`` compiles as SystemVerilog 2012. The release RTL
+       passes the same way.
+     - ``make xcheck``, ``make eco1-xcheck``
+   * - E6
+     - An ARM write that completes on the edge where the ``clk_fab`` reset
+       rises lets the core copy during the reset and drop two tiles. The
+       first request arrives while edges are ignored, so ``DROPPED`` reads 1
+       for two drops after "the next configuration copy".
+     - low
+     - The promise covers drops after the first copy that follows the end
+       of the reset, and the specification describes the copy window.
+     - bench run ``drop_count`` (fabric reset in a burst)
+   * - E7
+     - A ``clk_fab`` reset clears ARM and the configuration on one edge,
+       and the core can copy 177 ps later, taking a mix of old and reset
+       values (a tag of 3 read as 1 or 2) and up to three beats under it.
+       This is release 1.0 behaviour.
+     - low
+     - None in release 1.1, which changes nothing outside ``DROPPED``. The
+       window is described in :doc:`specification` and :doc:`interface`.
+     - not covered by a test; listed in the README as a known weakness
+   * - E8
+     - The carried count also loaded on the first reset edge while the
+       request was forced low, against the stated rule.
+     - low
+     - The count loads only when a request rises outside reset.
+     - bench run ``drop_count``, mutants of ``tgr_drop_port``
+   * - E9
+     - The plan counted three receiving cycles per synchronizer crossing and
+       four cycles of internal reset. The worst case is two cycles plus the
+       flop and wire delay, and a four-cycle reset pulse can give three
+       internal cycles, so the bound of 19 drops was too high and the core
+       reset argument did not hold by its own figures.
+     - low
+     - The bound is 14 drops a handshake, the assertion fires at 14, and the
+       core reset margin is recomputed with three cycles (1.7 ns).
+     - assertion in ``tgr_drop_port`` under every bench run

@@ -236,7 +236,10 @@ A reset of one domain alone has these effects on the other:
   set the core takes a new configuration copy once it leaves reset. No
   interrupt cause is set by the reset itself.
 * ``rst_fab_n`` alone: the core sees ``ARM`` fall and clears ``ARMED``, so the
-  loader stops taking beats. A tile already in recovery finishes with the
+  loader stops taking beats. Until it does, two or three ``clk_core`` cycles
+  into the reset, it can still take a configuration copy, which may mix old
+  and reset values, and up to three beats under that copy's tag, whose tile
+  is then dropped. A tile already in recovery finishes with the
   configuration it started with, and its result is streamed. Its completion
   events reach the register block only if it has left reset by then. ``irq``
   falls within four ``clk_core`` cycles, since the causes are cleared.
@@ -419,10 +422,39 @@ Configuration registers (``CONFIG``, ``ITI_LO``, ``ITI_HI``)
    ``DONE`` counts results whose last beat was accepted, ``DROPPED`` counts
    dropped tiles. Both wrap at 65,536 and are cleared only by the
    ``clk_fab`` reset. Each event crosses to ``clk_fab`` by a request and
-   acknowledge handshake that takes about 20 ``clk_core`` cycles, and events
-   of one kind that meet a handshake in progress are merged, so two drops
-   closer than that (two one-beat tiles, say) count once. Results are always
-   at least 256 cycles apart and are never merged.
+   acknowledge handshake that takes up to 14 ``clk_core`` cycles. Results are
+   always at least 256 cycles apart, so ``DONE`` counts every one. The two
+   releases differ in ``DROPPED``:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 22 39 39
+
+      * - Case
+        - Release 1.0
+        - Release 1.1
+      * - drops closer together than one handshake (one-beat tiles back to
+          back, say)
+        - merged: a burst counts once per handshake
+        - every drop counts
+      * - delay from the drop to ``DROPPED``
+        - up to 24 ``clk_core`` cycles after the beat that causes it
+        - the same
+      * - ``rst_core_n`` alone during a burst
+        - a request cut by the reset is counted once or not at all
+        - drops not yet sent across are lost. A request cut by the reset is
+          counted in full or not at all. ``DROPPED`` never falls and rises
+          with every new ``TILE_DROPPED``
+      * - ``rst_fab_n`` alone during a burst
+        - ``DROPPED`` is cleared. A request held across the reset is not
+          counted, and a drop still waiting in the core counts once after it
+        - ``DROPPED`` is cleared. Drops from shortly before the reset or early
+          in it, until the core sees ARM fall, may be counted after it. Every
+          tile dropped after the core's first configuration copy after the
+          reset is counted
+
+   ``TILE_DROPPED`` is set by every drop request that the register block
+   counts, so in release 1.1 one interrupt can stand for several drops.
 
 AHB-Lite transfers
 ------------------

@@ -410,14 +410,20 @@ that is set while a tile is in recovery takes effect when that recovery ends.
 The register block refuses configuration writes until ARM is clear, the core
 has reported that it sees ARM clear, and the core is not busy. The copied
 data is therefore stable for the whole time the core may take the copy, and
-the copy is a qualified crossing. A tile in progress keeps the copy it
+the copy is a qualified crossing. A ``clk_fab`` reset is the exception. It
+clears ARM and the configuration on the same edge, and the core, which still
+sees ARM set, can copy in the next two or three ``clk_core`` cycles. That
+copy can mix old and reset values, and it arms the core until it sees ARM
+fall, so the loader can take up to three beats of a wrong tag. Those beats
+go into free banks and the tile they start is dropped. Releases 1.0 and 1.1
+behave alike here. A tile in progress keeps the copy it
 started with whatever happens to ARM or to ``clk_fab``. The copy also
 restarts the loader's beat count, so a tile that was under way when the tag
 changed ends short and is dropped.
 
 Status and events cross back through ``tgr_sync``. Levels (ARMED, BUSY and
 the core's view of ARM) are synchronized directly. Each event (recovery
-ended, result sent, tile dropped) raises a request in ``tgr_event_port`` that
+ended, result sent, and in release 1.0 tile dropped) raises a request in ``tgr_event_port`` that
 stays high until the register block's acknowledge returns, and the register
 block counts rising edges only. A core reset drops a request without
 creating an event, which a toggle would not allow. The data that goes with
@@ -427,6 +433,84 @@ Interrupt causes and enables are ``clk_fab`` registers outside the
 configuration. The ``irq`` output flop is clocked by ``clk_core`` through
 ``tgr_sync`` from the register block's level, so a reset of either domain
 clears it.
+
+Drop count crossing (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 sends a tile drop across like the other events, so drops that
+meet a handshake in progress are merged and ``DROPPED`` can undercount. In
+release 1.1 the drop request carries a count. ``tgr_drop_port`` (instance
+``u_event_drop``) counts drops in ``pending`` while a handshake is in
+progress. When the next request rises it loads ``count`` with ``pending``
+plus a drop of that cycle, and clears ``pending``. The register block adds
+``count`` to ``DROPPED`` on the request's rising edge, where release 1.0
+added one. ``count`` has no reset and is written only when a request rises,
+so it is a qualified crossing: the rising edge that the register block
+detects is the enable, and the data cannot change until the core has seen
+the acknowledge rise and fall again.
+
+The drop request has a synchronizer of its own in the register block,
+``drop_sync``, without reset. Its acknowledge therefore keeps answering
+while ``clk_fab`` is in reset, and no reset can stretch a drop handshake.
+With the reset on it, as for the other events, a ``clk_fab`` reset holds the
+acknowledge low, and resets repeated a cycle or two apart, with ARM written
+between them, would hold one handshake open while drops keep arriving. The
+register block still ignores request edges during reset and in the three
+cycles after it.
+
+We size ``count`` from the longest handshake. A drop handshake runs from one
+rising request to the next, through four synchronizer crossings. Each takes
+at most two cycles of the receiving clock plus d, the launching flop's delay
+with the wire and the setup time (a first stage that goes metastable and
+resolves to the old value behaves like one that just missed the change, so
+the next edge takes the new value). Each side also takes one ``clk_core``
+cycle to change the request. That is at most 4 x 1.876 + 6 x 0.941 + 4d =
+13.15 ns + 4d, or 14 whole ``clk_core`` cycles for d up to 0.2 ns. So one
+request carries at most 14 drops, and ``pending`` reaches at most 13. The
+loader drops at most one tile a cycle (one-beat tiles back to back). The
+assertion in ``tgr_drop_port`` fails if ``pending`` ever reaches 14. We
+give ``count`` and ``pending`` 5 bits rather than 4, so that a ``clk_fab``
+down to 170 MHz still fits. A drop reaches ``DROPPED`` at most 14 cycles
+later in the next request, and the register block adds it up to three
+``clk_fab`` cycles after that request rises. Counted from the beat that
+causes it, a drop is in ``DROPPED`` within 24 ``clk_core`` cycles.
+
+The register block samples ``count`` at most three ``clk_fab`` cycles plus d
+(5.8 ns) after the request rises. Without a reset, the next load comes at
+the end of the handshake, at least two ``clk_core`` cycles after that sample.
+A core reset clears the request, ``pending`` and the acknowledge
+synchronizer, but not ``count``, which loads only when a request rises
+outside reset. A four-cycle pulse on ``rst_core_n`` can give only three
+cycles of internal reset, since both of its edges can meet the synchronizer
+in its setup window. The earliest next load is then eight ``clk_core``
+cycles (7.53 ns) after the cut request rose: three cycles of reset, two to
+refill the ARM synchronizer, one to copy, one for the loader to see the
+first beat and one to flag its drop. That is 1.7 ns after the latest sample.
+The new request rises at least 6.59 ns after the cut one fell, and the
+register block's synchronizer is clear of the cut request 2 x 1.876 ns + d
+after it fell, so it sees the new request as a rising edge of its own.
+
+Each reset alone acts on drops that are counted but not yet carried across
+as follows:
+
+* ``clk_core`` reset: ``pending`` is cleared, so drops counted during a
+  handshake that the reset cuts are lost. A request that was already up
+  when the reset came is counted in full, with its ``count``, if the
+  register block's synchronizer caught it, and not at all otherwise. So
+  ``DROPPED`` never falls, never exceeds the number of tiles dropped, and
+  rises whenever ``TILE_DROPPED`` is set anew.
+* ``clk_fab`` reset: ``DROPPED`` is cleared. The core keeps counting and
+  handshaking, since the acknowledge still answers. A request whose rising
+  edge reaches the register block during the reset or in the three cycles
+  after it is not counted, and its ``count`` is lost with it. Drops carried
+  by a later request are counted. These can include tiles dropped shortly
+  before the reset or early in it, until the core sees ARM fall (the reset
+  clears ARM, and the loader then stops). Every tile dropped after the core
+  has taken its first configuration copy after the reset ends is counted:
+  the earliest request that can carry one reaches the register block five
+  ``clk_fab`` cycles after the reset ends. A copy can also fall in the first
+  cycles of the reset (see `Configuration crossing`_), and drops in the
+  three ``clk_core`` cycles for which it arms the core may be lost.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

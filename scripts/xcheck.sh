@@ -1,15 +1,16 @@
 #!/usr/bin/env bash
 # Four-state run after reset in Icarus, on the RTL and on the synthesized netlist
 #
-#   scripts/xcheck.sh [--rtl-only] [--netlist FILE] [--replace rtl/NAME.v=COPY]
+#   scripts/xcheck.sh [--rtl-only] [--design FILE] [--netlist FILE] [--replace rtl/NAME.v=COPY]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 FLOW_VARIANT=${FLOW_VARIANT:-base}
-work=build/checks/xcheck
+work=${XCHECK_WORK:-build/checks/xcheck}
 netlist=build/flow/results/asap7/balalaika_tgr/$FLOW_VARIANT/1_2_yosys.v
 run_netlist=1
+design=design.json
 replacements=()
 
 fail() {
@@ -21,6 +22,7 @@ while [ $# -gt 0 ]; do
     case $1 in
         --rtl-only) run_netlist=0 ;;
         --netlist) netlist=$2; shift ;;
+        --design) design=$2; shift ;;
         --replace) replacements+=("$2"); shift ;;
         *) fail "unknown argument $1" ;;
     esac
@@ -37,10 +39,10 @@ sequential_model=$(ls $cell_models/asap7sc7p5t_SEQ_RVT_TT_*.v 2>/dev/null | head
 mkdir -p $work
 
 # RTL file list from design.json, with any copies swapped in
-python3 - "${replacements[@]}" > $work/rtl_files.txt <<'EOF' || fail "cannot read design.json"
+python3 - "$design" "${replacements[@]}" > $work/rtl_files.txt <<'EOF' || fail "cannot read $design"
 import json, os, sys
-files = json.load(open("design.json"))["files"]
-for pair in sys.argv[1:]:
+files = json.load(open(sys.argv[1]))["files"]
+for pair in sys.argv[2:]:
     original, copy = pair.split("=", 1)
     if original not in files:
         sys.exit("not in design.json: " + original)
@@ -92,7 +94,7 @@ simulate() {
     shift
     local log=$work/$name.log
     local started=$SECONDS
-    iverilog -g2005 -o $work/$name.vvp -s xcheck_tb "$@" > $work/$name.compile.log 2>&1 \
+    iverilog -g2012 -o $work/$name.vvp -s xcheck_tb "$@" > $work/$name.compile.log 2>&1 \
         || { tail -n 20 $work/$name.compile.log; fail "$name does not compile"; }
     local status=0
     timeout 1200 vvp -n $work/$name.vvp > $log 2>&1 || status=$?
@@ -112,8 +114,14 @@ if [ $run_netlist -eq 1 ]; then
     else
         make_models L
         make_models SL
+        vts="L,SL"
+        # a routed netlist can hold RVT cells from the hold ECO
+        if grep -q '_ASAP7_75t_R ' "$netlist"; then
+            make_models R
+            vts="L,SL,R"
+        fi
         grep -q "module fakeram_256x128" "$netlist" && fail "netlist defines the SRAM itself"
-        simulate netlist tb/xcheck_tb.v tb/fakeram_256x128.v $work/models/asap7sc7p5t_*_{L,SL}VT_*.v "$netlist"
+        simulate netlist tb/xcheck_tb.v tb/fakeram_256x128.v $(eval echo $work/models/asap7sc7p5t_*_{$vts}VT_*.v) "$netlist"
     fi
 fi
 echo "XCHECK PASS"

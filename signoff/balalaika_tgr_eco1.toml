@@ -1,0 +1,95 @@
+include = "signoff/balalaika_tgr.limits.toml"
+design = "build/eco1/src/design.json"
+patience = 4
+
+# ECO 1, release 1.1: the drop count crossing, applied to the routed release 1.0
+# database (eco/eco1.patch, eco/eco1.tcl). make eco1-src writes the patched
+# sources that design.json names.
+[vars]
+variant = "eco1"
+
+[files]
+synth = "build/flow/results/asap7/balalaika_tgr/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/balalaika_tgr/$variant/6_final.odb"
+gds = "build/flow/results/asap7/balalaika_tgr/$variant/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flip-flops are swapped in and stitched by the flow after global placement"
+
+# Test ports have no budget in the specification. The project gives each chain
+# 30% of its clock's period on either side of the block, in both modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2823]
+output_ns = [0.0, 0.2823]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# In shift mode every port keeps its functional delay or the test budget,
+# whichever the SDC gives; none is looser than the tightest functional one.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.2823]
+output_ns = [0.0, 0.2823]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# AHB-Lite transfer types are decoded from HTRANS[1] alone: NONSEQ and SEQ are
+# handled alike, as are IDLE and BUSY.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only HTRANS[1] is decoded"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_reset_core.first_stage"]
+reason = "the core reset is sampled by three plain flip-flops; in test mode the port acts directly"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_fab_n"]
+to = ["u_reset_fab.first_stage"]
+reason = "the fabric reset is sampled by three plain flip-flops; in test mode the port acts directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.arm_sync.second_stage", "u_config.armed", "u_event_done.request", "u_event_drop.request", "u_event_recovered.request", "u_regs.arm", "u_regs.event_sync.second_stage", "u_regs.drop_sync.second_stage", "u_regs.irq_level", "u_sequencer.core_busy"]
+reason = "single-bit levels and request/acknowledge handshakes, each sampled by two flip-flops in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.last_iterations", "u_sequencer.last_converged"]
+reason = "held in clk_core from before the done request until the next event, and loaded in clk_fab when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.tag", "u_regs.limit_m1", "u_regs.iti_byte[*].value"]
+reason = "writable only while ARM and the core's returned ARM are both clear; the core copies them when its synchronized ARM is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_drop.count"]
+reason = "loaded in clk_core only when the drop request rises and held until the acknowledge has risen and fallen; clk_fab adds it to DROPPED on the synchronized rising edge of the request"
