@@ -9,14 +9,17 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/balalaika_tgr.toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
+ECO1_CONFIG := signoff/balalaika_tgr_eco1.toml
 
-.PHONY: ci model-test cases cases-check function ci-place early floorplan-check signoff signoff-record layout-picture
+.PHONY: ci model-test cases cases-check function function-eco1 ci-place early early-eco1 floorplan-check signoff \
+  signoff-base signoff-eco1 signoff-record layout-picture
 
-# The function checks and the flow through global placement run side by side.
+# The function checks of both levels, the flow through global placement and the synthesis of the ECO 1 sources run
+# side by side.
 ci: model-test cases-check
-	$(MAKE) --no-print-directory -j 2 function ci-place
-	$(MAKE) --no-print-directory early floorplan-check
+	$(MAKE) --no-print-directory -j 4 function function-eco1 ci-place eco1-synth
+	$(MAKE) --no-print-directory -j 3 early early-eco1 floorplan-check
 
 # reference model
 model-test:
@@ -32,6 +35,10 @@ cases-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the same on the patched sources of ECO 1
+function-eco1: eco1-src
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco1
+
 include flow/flow.mk
 
 # flow through global placement, with the chains stitched
@@ -44,20 +51,41 @@ ci-place:
 early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
+# constraints of ECO 1 on its synthesized netlist, since CI does not run the database ECO
+early-eco1: eco1-synth
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --early $(ECO1_RESULTS)/1_2_yosys.v --out build/signoff/early_eco1
+
 floorplan-check:
 	TGR_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb TGR_SYNTH=$(FLOW_RESULTS)/1_synth.odb \
 	  openroad -threads 4 -exit -no_splash scripts/check_floorplan.tcl
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco1.mk
+include eco/checks.mk
 
 # The flow to GDS, then the whole sign-off and the project's own checks. Each part runs even when one before it
 # fails, and the target fails if any did. signoff-record also renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-signoff: flow-gds
+# The two levels go side by side: release 1.0's sign-off, checks and views start once its GDS is written, while
+# the ECO runs on its database; the ECO level's sign-off, checks and views follow the ECO. Each sign-off run keeps
+# its log under build/.
+signoff:
+	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco1
+
+signoff-base: flow-gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=$(FLOW_VARIANT) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=$(FLOW_VARIANT) $(SIGNOFF_RECORD) \
+	  > build/signoff_base.log 2>&1 || status=1; \
+	cat build/signoff_base.log; \
 	$(MAKE) --no-print-directory -k checks flow-check views views-compare views-stack || status=1; \
+	exit $$status
+
+signoff-eco1: eco1
+	status=0; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_eco1.log 2>&1 || status=1; \
+	cat build/signoff_eco1.log; \
+	$(MAKE) --no-print-directory -k eco1-checks eco1-views || status=1; \
 	exit $$status
 
 # runs/layout.png: the latest database of FLOW_VARIANT, instances coloured by unit (generated; committed with

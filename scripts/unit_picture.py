@@ -1,4 +1,6 @@
 # runs/layout.png: the placed instances coloured by unit, drawn by KLayout from scripts/unit_boxes.tcl's boxes.
+# The same drawing serves the ECO's picture of the area it changed (eco/eco1_picture.tcl), whose boxes start with
+# a window line in place of the die.
 #
 #   $PYTHON_EXE scripts/unit_picture.py BOXES OUT.png [WIDTH HEIGHT]
 import sys
@@ -18,6 +20,11 @@ fixed = {
     "hold buffers": 0xb0b0b0,
     "taps and ties": 0xe8e8e8,
     "other": 0xd0d0d0,
+    "added": 0xe6194b,
+    "removed": 0x4363d8,
+    "threshold swapped": 0xf58231,
+    "unchanged": 0xd0d0d0,
+    "fill and taps": 0xf0f0f0,
 }
 palette = [0xe6194b, 0x3cb44b, 0xffe119, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6,
            0xbfef45, 0x9a6324, 0x800000, 0x808000, 0x000075, 0xaaffc3, 0xfabed4, 0xdcbeff,
@@ -33,6 +40,9 @@ with open(boxes) as lines:
         words = line.split()
         if words[0] == "die":
             die = db.DBox(0, 0, float(words[1]), float(words[2]))
+            continue
+        if words[0] == "window":
+            die = db.DBox(*map(float, words[1:5]))
             continue
         label = " ".join(words[4:])
         if label not in layers:
@@ -51,7 +61,7 @@ view.cellview(index).layout().assign(layout)
 view.cellview(index).cell_name = "units"
 
 # Later layers are drawn on top: fill, taps and hold buffers first, the SRAMs and the clock tree last
-background = ("taps and ties", "other", "hold buffers")
+background = ("taps and ties", "other", "hold buffers", "fill and taps", "unchanged")
 order = sorted(layers, key=lambda label: (0 if label in background else 2 if label in ("SRAM", "clock tree") else 1, label))
 turn = 0
 for label in order:

@@ -1,0 +1,127 @@
+# ECO 1 (release 1.1): the drop count crossing, applied to the routed release 1.0 database. Included by the top
+# Makefile, after flow/flow.mk.
+#
+# make eco1         patched sources, their synthesis, the database ECO, the threshold-swap round, finishing and GDS
+# make eco1-trial   the same edit and route on a scratch copy, for the goals of signoff/balalaika_tgr_eco1.toml
+
+ECO1_VARIANT = eco1
+ECO1_SRC = build/eco1/src
+ECO1_KEYS = $(FLOW_WORK)/keys/$(ECO1_VARIANT)
+ECO1_RESULTS = $(FLOW_WORK)/results/asap7/balalaika_tgr/$(ECO1_VARIANT)
+ECO1_START = $(FLOW_WORK)/results/asap7/balalaika_tgr/base/6_final.odb
+ECO1_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(ECO1_VARIANT) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: eco1 eco1-src eco1-synth eco1-edit eco1-swap eco1-finish eco1-gds
+
+eco1-src:
+	eco/apply.sh eco/eco1.patch $(ECO1_SRC)
+
+ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+# Synthesis of the patched RTL with the release settings
+$(ECO1_KEYS)/synth.key: eco1-src flow-force
+	@scripts/stage_key.sh $@ - "$(FLOW_SETTINGS) NUM_CORES=8" \
+	  $(sort $(wildcard $(ECO1_SRC)/rtl/*.v)) flow/config.mk flow/flow.sdc constraints/common.sdc
+
+$(ECO1_KEYS)/synth.done: $(ECO1_KEYS)/synth.key
+	$(ECO1_MAKE) -j1 NUM_CORES=8 VERILOG_FILES="$(abspath $(ECO1_RTL))" do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+eco1-synth: $(ECO1_KEYS)/synth.done
+
+# Database ECO
+# The trial runs the whole edit and route on a scratch copy under build/eco1/trial, and its figures against the
+# release database bound the frozen check. The real run repeats it into the eco1 results.
+ECO1_BASE = $(FLOW_WORK)/results/asap7/balalaika_tgr/base
+ECO1_BASE_KEYS = $(FLOW_WORK)/keys/base
+ECO1_LOGS = $(FLOW_WORK)/logs/asap7/balalaika_tgr/$(ECO1_VARIANT)
+ECO1_TRIAL = $(abspath build/eco1/trial)
+ECO1_CONES = $(abspath build/eco1/cones.txt)
+ECO1_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*LVT_TT_nldm_2*.lib*))
+ECO1_ENV = TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_SDC=$(ECO1_BASE)/5_1_grt.sdc \
+  TGR_ECO1_SPEF=$(ECO1_BASE)/6_final.spef \
+  TGR_ECO1_CHAINS=$(ECO1_BASE)/scan_chains.txt TGR_ECO1_CONES=$(ECO1_CONES)
+ECO1_INPUTS_edit = $(ECO1_BASE_KEYS)/finish.key eco/eco1.tcl eco/eco1_cones.py eco/eco1_figures.tcl \
+  flow/config.mk flow/cts.mk flow/place.mk flow/route.mk
+
+# Functional patch: the cones of the changed registers, from both syntheses
+$(ECO1_KEYS)/cones.key: $(ECO1_KEYS)/synth.key flow-force
+	@scripts/stage_key.sh $@ $(ECO1_KEYS)/synth.key "$(FLOW_SETTINGS)" $(ECO1_BASE_KEYS)/synth.key eco/eco1_cones.py
+
+$(ECO1_KEYS)/cones.done: $(ECO1_KEYS)/cones.key $(ECO1_KEYS)/synth.done $(ECO1_BASE_KEYS)/synth.done
+	mkdir -p $(ECO1_LOGS)
+	set -o pipefail; python3 eco/eco1_cones.py $(ECO1_BASE)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_CONES) \
+	  $(ECO1_LIBERTY) 2>&1 | tee $(ECO1_LOGS)/5_0_eco1_cones.log
+	touch $@
+
+# Trial: the whole edit, repair and route on a scratch copy under build/eco1/trial, with its figures against the
+# release database. It bounds the goals of the ECO configuration before the signed-off run, and is not part of
+# make eco1.
+$(ECO1_KEYS)/trial.key: $(ECO1_KEYS)/cones.key flow-force
+	@scripts/stage_key.sh $@ $(ECO1_KEYS)/cones.key "$(FLOW_SETTINGS) NUM_CORES=8" $(ECO1_INPUTS_edit)
+
+$(ECO1_KEYS)/trial.done: $(ECO1_KEYS)/trial.key $(ECO1_KEYS)/cones.done $(ECO1_BASE_KEYS)/finish.done
+	mkdir -p $(ECO1_LOGS) $(ECO1_TRIAL)
+	$(ECO1_ENV) TGR_ECO1_OUT=$(ECO1_TRIAL) $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
+	  RUN_SCRIPT=$(abspath eco/eco1.tcl) RUN_LOG_NAME_STEM=5_0_eco1_trial
+	TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_RESULT=$(ECO1_TRIAL)/5_3_fillcell.odb \
+	  TGR_ECO1_FIGURES=$(ECO1_TRIAL)/figures.txt $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
+	  RUN_SCRIPT=$(abspath eco/eco1_figures.tcl) RUN_LOG_NAME_STEM=5_0_eco1_trial_figures
+	touch $@
+
+# The ECO itself, on the release database, into the eco1 results
+$(ECO1_KEYS)/edit.key: $(ECO1_KEYS)/cones.key flow-force
+	@scripts/stage_key.sh $@ $(ECO1_KEYS)/cones.key "$(FLOW_SETTINGS) NUM_CORES=8" $(ECO1_INPUTS_edit)
+
+$(ECO1_KEYS)/edit.done: $(ECO1_KEYS)/edit.key $(ECO1_KEYS)/cones.done $(ECO1_BASE_KEYS)/finish.done
+	mkdir -p $(ECO1_LOGS)
+	$(ECO1_ENV) TGR_ECO1_OUT=$(ECO1_RESULTS) $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
+	  RUN_SCRIPT=$(abspath eco/eco1.tcl) RUN_LOG_NAME_STEM=5_1_eco1_edit
+	TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_RESULT=$(ECO1_RESULTS)/5_3_fillcell.odb \
+	  TGR_ECO1_FIGURES=$(ECO1_RESULTS)/eco1_figures.txt $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
+	  RUN_SCRIPT=$(abspath eco/eco1_figures.tcl) RUN_LOG_NAME_STEM=5_2_eco1_figures
+	touch $@
+
+# Threshold-swap round, finishing and GDS of the release flow, on the eco1 variant
+$(ECO1_KEYS)/swap.key: $(ECO1_KEYS)/edit.key flow-force
+	@scripts/stage_key.sh $@ $(ECO1_KEYS)/edit.key "$(FLOW_SETTINGS) NUM_CORES=8" flow/eco.tcl
+
+$(ECO1_KEYS)/swap.done: $(ECO1_KEYS)/swap.key $(ECO1_KEYS)/edit.done
+	$(ECO1_MAKE) -j1 do-5_route.sdc
+	$(ECO1_MAKE) -j1 NUM_CORES=8 run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco TGR_RVT=1
+	touch $@
+
+$(ECO1_KEYS)/finish.key: $(ECO1_KEYS)/swap.key flow-force
+	@scripts/stage_key.sh $@ $(ECO1_KEYS)/swap.key "$(FLOW_SETTINGS) NUM_CORES=8" flow/final_report.tcl
+
+$(ECO1_KEYS)/finish.done: $(ECO1_KEYS)/finish.key $(ECO1_KEYS)/swap.done
+	$(ECO1_MAKE) -j1 NUM_CORES=8 do-finish TGR_RVT=1
+	touch $@
+
+$(ECO1_KEYS)/gds.key: $(ECO1_KEYS)/finish.key flow-force
+	@scripts/stage_key.sh $@ $(ECO1_KEYS)/finish.key "$(FLOW_SETTINGS) NUM_CORES=8"
+
+$(ECO1_KEYS)/gds.done: $(ECO1_KEYS)/gds.key $(ECO1_KEYS)/finish.done
+	$(ECO1_MAKE) -j1 NUM_CORES=8 do-gds TGR_RVT=1
+	touch $@
+
+.PHONY: eco1-trial
+eco1-trial: $(ECO1_KEYS)/trial.done
+eco1-edit: $(ECO1_KEYS)/edit.done
+eco1-swap: $(ECO1_KEYS)/swap.done
+eco1-finish: $(ECO1_KEYS)/finish.done
+eco1-gds: $(ECO1_KEYS)/gds.done
+eco1: eco1-gds
+
+# runs/12_eco1_area.png: the area that the ECO changed, added and removed cells in colour (generated; committed
+# with the run it shows)
+.PHONY: eco1-picture
+eco1-picture:
+	mkdir -p build/picture
+	TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_RESULT=$(ECO1_RESULTS)/6_final.odb \
+	  TGR_PICTURE_BOXES=build/picture/eco1_boxes.txt openroad -threads 4 -exit -no_splash eco/eco1_picture.tcl
+	$(PYTHON_EXE) scripts/unit_picture.py build/picture/eco1_boxes.txt runs/12_eco1_area.png 900 600
