@@ -924,9 +924,13 @@ lappend route_args -verbose 1 -output_drc $out/route_drc.rpt
 # it passed 34 GB a third of the way through its first pass, so it gets 8.
 set_thread_count 8
 set route_command [list detailed_route {*}$route_args]
+set routed 0
 for {set attempt 0} {$attempt < 4} {incr attempt} {
   set route_log $out/detailed_route_$attempt.log
-  if {![catch {tee -file $route_log $route_command} message]} break
+  if {![catch {tee -file $route_log $route_command} message]} {
+    set routed 1
+    break
+  }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [set handle [open $route_log]]]]
   close $handle
   if {![llength $pins]} {
@@ -941,7 +945,21 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
     }
   }
 }
+if {!$routed} {
+  error "ECO1: detailed route still failed after $attempt attempts"
+}
 set_thread_count 8
+# The route must end clean: the last pass's count of violations is read from the router's log
+set handle [open $route_log]
+set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+close $handle
+if {![llength $counts]} {
+  error "ECO1: no count of violations in $route_log"
+}
+if {[lindex $counts end] != 0} {
+  error "ECO1: detailed route ended with [lindex $counts end] violations"
+}
+puts "ECO1: detailed route ended with 0 violations after [expr {[llength $counts] / 2}] passes"
 elapsed "route"
 
 # Fill and supplies
