@@ -791,3 +791,45 @@ each synthesis.
 
 The die is the core, with no ring. Any later RTL change needs a reason from
 a report, a review or a failing test, and is recorded with it.
+
+Changes after release 1.0
+-------------------------
+
+Release 1.0 is frozen as a whole: ``rtl/``, ``tb/``, ``constraints/``,
+``design.json`` and the flow scripts stay as released, so that ``make``
+rebuilds its routed database exactly. A later change is an ECO on that
+database, with its own level in sign-off.
+
+ECO 1 (release 1.1) is the drop count crossing above. Its RTL and bench
+change is ``eco/eco1.patch``, which ``make`` applies to a copy in
+``build/eco1/src``. The ECO itself (``make eco1``, flow variant ``eco1``)
+works on the routed release database in these steps:
+
+#. The patched RTL is synthesized with the release settings. Every register
+   input, clock-gate enable, SRAM input and output port of the two
+   syntheses is compared by simulating both cones with the same random
+   words on their inputs, since ABC restructures logic far from a change.
+   Only the registers of the patch may differ (``eco/eco1_cones.py``).
+#. The changed registers' cones and the new registers are built in a copy
+   of the database by name, and gates left without loads are removed.
+#. A removed flop's chain neighbours are joined straight, and each new flop
+   takes the clock leaf of the nearest flop on the same clock and clock
+   gate and goes into a chain of its own clock next to it. The synchronizer
+   stages go in together, first stage ahead. The ECO writes the chain list
+   that the scan check reads.
+#. Only the new cells are placed, near the pins they connect, with every
+   start cell locked. Hold, slew and setup are repaired on the new and
+   touched nets, and a start cell may change only its threshold voltage.
+#. Nets whose pins changed are routed again, incrementally, and the router
+   must end with no violation. The release's threshold-swap round
+   (``flow/eco.tcl``) then runs on the extracted ECO database for every
+   endpoint, since the router also moves neighbouring wires. Fill and GDS
+   follow as in the release flow.
+
+The ECO level ``balalaika_tgr_eco1`` has the same limits as release 1.0.
+Its ``[frozen]`` table keeps the release's ports, pins and their order,
+outline, placement and clock tree, and the M8 and M9 supply layers with
+their vias, except for the cells that the patch removes and adds. Its goals
+bound the cells added and removed, the start cells moved (none) and the
+nets rerouted. ``runs/12_eco1.rst`` derives each bound from a trial of the
+whole ECO on a scratch copy of the release database (``make eco1-trial``).

@@ -73,14 +73,23 @@ $(ECO1_KEYS)/trial.done: $(ECO1_KEYS)/trial.key $(ECO1_KEYS)/cones.done $(ECO1_B
 	  RUN_SCRIPT=$(abspath eco/eco1_figures.tcl) RUN_LOG_NAME_STEM=5_0_eco1_trial_figures
 	touch $@
 
-# The ECO itself, on the release database, into the eco1 results
+# The ECO itself, on the release database, into the eco1 results. The trial runs the same script on the same
+# inputs with the same thread count, so its key equals this stage's key. Where a finished trial has that key, its
+# database is the result and the route is not run a second time.
 $(ECO1_KEYS)/edit.key: $(ECO1_KEYS)/cones.key flow-force
 	@scripts/stage_key.sh $@ $(ECO1_KEYS)/cones.key "$(FLOW_SETTINGS) NUM_CORES=8" $(ECO1_INPUTS_edit)
 
 $(ECO1_KEYS)/edit.done: $(ECO1_KEYS)/edit.key $(ECO1_KEYS)/cones.done $(ECO1_BASE_KEYS)/finish.done
-	mkdir -p $(ECO1_LOGS)
-	$(ECO1_ENV) TGR_ECO1_OUT=$(ECO1_RESULTS) $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
-	  RUN_SCRIPT=$(abspath eco/eco1.tcl) RUN_LOG_NAME_STEM=5_1_eco1_edit
+	mkdir -p $(ECO1_LOGS) $(ECO1_RESULTS)
+	if [ -f $(ECO1_KEYS)/trial.done ] && [ $(ECO1_KEYS)/trial.done -nt $(ECO1_KEYS)/trial.key ] && \
+	  cmp -s $(ECO1_KEYS)/trial.key $(ECO1_KEYS)/edit.key; then \
+	  echo "eco1: the trial in $(ECO1_TRIAL) has this stage's key, and its database is taken"; \
+	  cp $(ECO1_TRIAL)/5_3_fillcell.odb $(ECO1_TRIAL)/5_1_grt.sdc $(ECO1_TRIAL)/scan_chains.txt $(ECO1_RESULTS)/; \
+	  cp $(ECO1_LOGS)/5_0_eco1_trial.log $(ECO1_LOGS)/5_1_eco1_edit.log; \
+	else \
+	  $(ECO1_ENV) TGR_ECO1_OUT=$(ECO1_RESULTS) $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
+	    RUN_SCRIPT=$(abspath eco/eco1.tcl) RUN_LOG_NAME_STEM=5_1_eco1_edit; \
+	fi
 	TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_RESULT=$(ECO1_RESULTS)/5_3_fillcell.odb \
 	  TGR_ECO1_FIGURES=$(ECO1_RESULTS)/eco1_figures.txt $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
 	  RUN_SCRIPT=$(abspath eco/eco1_figures.tcl) RUN_LOG_NAME_STEM=5_2_eco1_figures

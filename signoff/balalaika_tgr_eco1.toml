@@ -93,3 +93,47 @@ reason = "writable only while ARM and the core's returned ARM are both clear; th
 scheme = "qualified"
 from = ["u_event_drop.count"]
 reason = "loaded in clk_core only when the drop request rises and held until the acknowledge has risen and fallen; clk_fab adds it to DROPPED on the synchronized rising edge of the request"
+
+# The ECO starts from the routed release 1.0 database and keeps its ports, pins
+# and their order, outline, placement and clock tree, and the M8 and M9 supply
+# layers with their vias. Only the cells that the patch removes and adds may
+# differ.
+[frozen]
+start = "build/flow/results/asap7/balalaika_tgr/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V7", "M9", "V8"]
+except = [
+  # added: the new cones' gates and the repair's buffers, all named eco1_*
+  "eco1_*",
+  # added: the carried count, the pending count and the drop synchronizer
+  "u_event_drop.count*", "u_event_drop.pending*", "u_regs.drop_sync.*",
+  # removed: the release's one-bit pending flag (also under the pattern above)
+  # and the drop bit of the shared event synchronizer
+  "u_regs.event_sync.first_stage*2*", "u_regs.event_sync.second_stage*2*",
+  # removed: gates of the release cones of the rewired registers, left without
+  # loads once those registers read their new cones
+  "_056918_", "_097705_", "_097706_", "_097707_", "_097708_", "_097709_", "_097710_", "_097711_",
+  "_097712_", "_097713_", "_097715_", "_097716_", "_097717_", "_097718_", "_097719_", "_097720_",
+  "_097721_", "_097722_", "_097723_", "_097724_", "_097725_", "_097726_", "_097727_", "_097728_",
+  "_097729_", "_097730_", "_097731_", "_097732_", "_097733_", "_097734_", "_097735_", "_097736_",
+  "_097737_", "_097738_", "_097739_", "_097740_", "_097742_", "_097743_", "_097744_", "_097745_",
+  "_097746_", "_097747_", "_097748_", "_097749_", "_097750_", "_097751_", "_097752_", "_103660_",
+  "_103661_", "_103682_", "_103683_", "_103684_", "_103685_", "_103686_", "_103687_", "_103688_",
+  "_103716_", "_103717_", "_103718_", "_103719_", "_103720_", "_103721_", "_103722_",
+]
+reason = "ECO 1 adds the drop count port's registers, the drop synchronizer and the new cones of the registers that read them, and removes the flops and gates that the patch replaces; every other cell stays in place"
+
+# ECO 1 targets (derivations in runs/12_eco1.rst): the patch's synthesis adds
+# 164 gates and 12 flops and the hold repair 3 buffers; the sweep removes 63
+# gates and the patch 3 flops; no start cell moves.
+[[goal]]
+figure = "cells_added"
+max = 179
+
+[[goal]]
+figure = "cells_removed"
+max = 66
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -153,7 +153,12 @@ pin rules (`scripts/check_floorplan.tcl`).
   specification (`runs/02_mutants.rst`).
 - Check-state set 2 never takes the prefetch or current role, so its select
   logic for those roles is never used (found by a second mutant draw).
-- Events of one kind closer than about 20 `clk_core` cycles are merged, so
-  `TILE_COUNT.DROPPED` can undercount a burst of one-beat tiles.
+- In release 1.0, events of one kind closer than about 20 `clk_core`
+  cycles are merged, so `TILE_COUNT.DROPPED` can undercount a burst of
+  one-beat tiles. Release 1.1 counts every drop.
+- A `clk_fab` reset clears ARM and the configuration on one edge, and the
+  core can take its configuration copy about 177 ps later, a mix of old and
+  reset values, and arm for up to three beats (finding E7 in
+  `doc/design_review.rst`). Both releases behave so, and no test covers it.
 - The layout picture labels cells by the registers they feed and leaves
   hold buffers and the cells behind them unlabelled (about 1,250 in `ct15`).
