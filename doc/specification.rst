@@ -830,6 +830,7 @@ The ECO level ``balalaika_tgr_eco1`` has the same limits as release 1.0.
 Its ``[frozen]`` table keeps the release's ports, pins and their order,
 outline, placement and clock tree, and the M8 and M9 supply layers with
 their vias, except for the cells that the patch removes and adds. Its goals
-bound the cells added and removed, the start cells moved (none) and the
-nets rerouted. ``runs/12_eco1.rst`` derives each bound from a trial of the
-whole ECO on a scratch copy of the release database (``make eco1-trial``).
+bound the cells added and removed and the start cells moved (none), and are
+to bound the nets rerouted once a trial route has finished.
+``runs/12_eco1.rst`` derives each bound from a trial of the whole ECO on a
+scratch copy of the release database (``make eco1-trial``).

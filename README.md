@@ -26,6 +26,13 @@ project's own checks and the view checks passed in the same `make` run
 come from that release run (`runs/11_release.rst`, `runs/signoff.csv`). The RTL is frozen at commit `054807a` with a 257.58 x
 171.72 um outline.
 
+**Release 1.1 (level `balalaika_tgr_eco1`) is not signed off.** It makes
+`TILE_COUNT.DROPPED` count every dropped tile, as an ECO on the release 1.0
+database (`eco/`, Release 1.1 below). The patch, its bench run and the
+ECO's edit of the database are done. The ECO's incremental detailed route
+did not finish in its trial, so no ECO database has been finished or signed
+off yet (`runs/12_eco1.rst`).
+
 ## Targets and results
 
 | Target | Specification | Measured | Source |
@@ -90,6 +97,30 @@ times two stacked instances with the models alone (`doc/views.rst`).
 `signoff/pending` is empty. What stays open is listed under Known
 weaknesses below; none of it is a sign-off item.
 
+## Release 1.1
+
+Release 1.1 changes one behaviour: `DROPPED` counts every drop, however
+close together, where release 1.0 merged drops that met a handshake in
+progress (`doc/interface.rst`, `TILE_COUNT`). The drop request now carries a
+count of up to 14 drops (`doc/specification.rst`, Drop count crossing). The
+change is an ECO, so `rtl/`, `tb/` and the flow stay as released and `make`
+still rebuilds release 1.0. `eco/eco1.patch` holds the RTL and bench change,
+which `make eco1-src` applies to a copy in `build/eco1/src`, and `make eco1`
+works on the routed release database (`doc/specification.rst`, Changes
+after release 1.0). Its sign-off configuration is
+`signoff/balalaika_tgr_eco1.toml`, with the same limits, a `[frozen]` table
+and the ECO's own goals. `make signoff` runs both levels.
+
+| Target | Specification or goal | Measured | Source |
+|---|---|---|---|
+| Function | `DROPPED` counts every drop; all else as release 1.0 | 12 bench runs pass on the patched RTL, the 11 release runs unchanged | `make function-eco1` in CI at `3327b92` |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `make function-eco1` in CI at `3327b92` |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | `make function-eco1` in CI at `3327b92` |
+| Constraints | as release 1.0 | `--early` on the patched synthesis passes | `make early-eco1` in CI at `3327b92` |
+| Cells added / removed / moved | at most 179 / 66 / 0 | 179 / 66 / 0 in the trial's edit, not yet measured by sign-off | trial, `runs/12_eco1.rst` |
+| Nets rerouted | from a trial route | not set: the trial route did not finish | trial, `runs/12_eco1.rst` |
+| Timing, checks, views | as release 1.0; hold at FF against 3.9 ps | not run: no finished ECO database | - |
+
 ## Building
 
 The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
@@ -99,9 +130,11 @@ the ASAP7 kit is used.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case files against their generator, `signoff` on the sources, bench, coverage and mutants, the flow through global placement with the scan chains stitched, `signoff --early` on that database, and the floorplan check |
+| `make ci` | the test command: model tests, case files against their generator, `signoff` on the sources, bench, coverage and mutants of both levels, the flow through global placement with the scan chains stitched, `signoff --early` on that database and on the ECO's synthesis, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | the flow to GDS, the whole `signoff run`, the project's own checks and the views; `make signoff-record` also renews `runs/signoff.csv` |
+| `make signoff` | both levels: release 1.0's flow to GDS, its whole `signoff run`, the project's own checks and the views, and beside them the ECO, the ECO level's `signoff run`, checks and views (`make signoff-base`, `make signoff-eco1`); `make signoff-record` also renews `runs/signoff.csv` |
+| `make eco1`, `make eco1-trial` | the ECO on the routed release database into variant `eco1`, and the same on a scratch copy whose figures set the ECO's goals |
+| `make eco1-checks`, `make eco1-views` | the project's own checks and the hand-off views on the ECO database, with its LEF pins against release 1.0's |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-route`, `flow-eco`, `flow-finish`, `flow-gds` | the ORFS flow by stage into `build/flow`; a stage reruns when the content of its inputs changes (`scripts/stage_key.sh`), and `make flow-do-STEP` restarts one ORFS step. `flow-eco` repairs setup on the routed database by threshold swaps on extracted parasitics (`flow/eco.tcl`) |
 | `make views`, `views-compare`, `views-stack` | hand-off views and their checks: the LEF check, every port arc early and late against flat STA, the hand-off constraints against the sign-off procedures, and two stacked instances (`doc/views.rst`) |
 | `make layout-picture` | `runs/layout.png` from the latest database of a run |
@@ -160,5 +193,9 @@ pin rules (`scripts/check_floorplan.tcl`).
   core can take its configuration copy about 177 ps later, a mix of old and
   reset values, and arm for up to three beats (finding E7 in
   `doc/design_review.rst`). Both releases behave so, and no test covers it.
+- The ECO's incremental detailed route sweeps the whole block on every
+  pass (about 28 minutes a pass on 8 threads, 34.5 GB) and stopped once on
+  DRT-1231 at a pin that the ECO did not touch. Its trial did not finish in
+  2 h 5 min (`runs/12_eco1.rst`).
 - The layout picture labels cells by the registers they feed and leaves
   hold buffers and the cells behind them unlabelled (about 1,250 in `ct15`).
