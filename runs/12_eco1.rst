@@ -81,6 +81,13 @@ with release 1.0's figures: scan shift through all 18 chains (12,441 flops,
 reset, ``clk_core`` 343.2 / 58.5 ps and ``clk_fab`` 285.6 / 52.5 ps,
 9.32% SLVT, LANES = 4, the floorplan check, the LEF check, all 4,376 port
 arcs within 10 ps at SS, TT and FF, and the stacked pair at SS and FF.
+The whole sign-off of the rebuilt database (``signoff run
+signoff/balalaika_tgr.toml -j 7 -D variant=base --record``, 54 min, at
+``632eb87``) gave release 1.0's figures to the last digit, so
+``runs/signoff.csv`` did not change::
+
+   figures: ... cell_area_um2=11479 wire_length_um=8.2944e+05 power_mw=124.38 period_ns=0.941 setup_slack_ns=0.01009 hold_slack_ns=0.003921 ...
+   SIGNOFF PASS balalaika_tgr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Synthesis and cones
 -------------------

@@ -296,6 +296,27 @@ records below explain each step.
      - 76,092 standard cells
      - 11,478.7 um2, 59.0% (sign-off)
      - ``b6379ee``, sign-off from ``741f660``
+   * - rebuild
+     - release 1.0 from an empty ``build/`` to GDS, and sign-off
+     - +10.1 (sign-off, SS)
+     - 0
+     - +3.9 ps at FF (sign-off)
+     - 0 at global route
+     - 0 router violations
+     - 76,092 standard cells
+     - 11,478.7 um2, 59.0% (sign-off)
+     - ``b3acdf6`` (release 1.0's flow inputs), sign-off at ``632eb87``
+   * - eco1 trial
+     - ECO edit and repair on the release database; incremental detailed
+       route stopped after 2 h 5 min
+     - -
+     - -
+     - -
+     - -
+     - 511, then 686 in the first pass of each attempt
+     - 179 cells added, 66 removed
+     - -
+     - ``632eb87``
 
 Records
 -------
@@ -323,6 +344,10 @@ Records
   routed to estimated slew, its trial (``ct17``), and the release run from
   an empty ``build/`` with its whole sign-off, which passed;
   ``signoff.csv`` holds its figures.
+* ``12_eco1.rst``: release 1.1, the drop count crossing as an ECO on the
+  release database: the patch and its review, release 1.0 rebuilt from an
+  empty ``build/``, the cones, the ECO's edit and goals, and its trial
+  route, which was stopped.
 
 ``layout.png`` shows the routed release run, made by ``make layout-picture``
 on its build: the SRAM row in grey along the south edge, each lane in

@@ -166,8 +166,9 @@ pin rules (`scripts/check_floorplan.tcl`).
   is 280.7 ps.
 - The release figures come from a sign-off at `741f660` on the flow results
   that the clean build of `b6379ee` made, since the two commits share every
-  flow input; the flow was not run again from an empty `build/` at
-  `741f660`.
+  flow input. Release 1.0 was later rebuilt from an empty `build/` at
+  `b3acdf6`, with the same flow inputs, and its whole sign-off at `632eb87`
+  passed with the same figures (`runs/12_eco1.rst`).
 - The design is 52% above the planned 50,000 cells after routing, mostly
   in the lanes and the bank ports (`doc/specification.rst`, Size). LANES
   stays 8, since 4 lanes miss the 512-cycle iteration goal.
