@@ -820,17 +820,27 @@ works on the routed release database in these steps:
 #. Only the new cells are placed, near the pins they connect, with every
    start cell locked. Hold, slew and setup are repaired on the new and
    touched nets, and a start cell may change only its threshold voltage.
-#. Nets whose pins changed are routed again, incrementally, and the router
-   must end with no violation. The release's threshold-swap round
+   The release's fill goes back under its own names wherever no new cell
+   stands.
+#. Nets whose pins changed lose their wires and get new global routes.
+   The detailed router then routes them, and every net with a wire within
+   0.5 um of a new cell on M1 to M3, since a new cell stands where the
+   release had fill, under other nets' wires. All other nets are held: for
+   the length of the route each is made special, with its wire detached
+   and its shapes standing as fixed special wiring, and afterwards it gets
+   its own wire back, so its wires stay the release's. The route must end
+   with no violation (``eco/eco1_route.tcl``).
+#. New fill goes only into the gaps beside the new cells
+   (``eco/eco1_fill.tcl``). The release's threshold-swap round
    (``flow/eco.tcl``) then runs on the extracted ECO database for every
-   endpoint, since the router also moves neighbouring wires. Fill and GDS
+   endpoint, since the router moved neighbouring wires. Finishing and GDS
    follow as in the release flow.
 
 The ECO level ``balalaika_tgr_eco1`` has the same limits as release 1.0.
 Its ``[frozen]`` table keeps the release's ports, pins and their order,
 outline, placement and clock tree, and the M8 and M9 supply layers with
 their vias, except for the cells that the patch removes and adds. Its goals
-bound the cells added and removed and the start cells moved (none), and are
-to bound the nets rerouted once a trial route has finished.
+bound the cells added and removed, the start cells moved (none) and the
+nets rerouted.
 ``runs/12_eco1.rst`` derives each bound from a trial of the whole ECO on a
 scratch copy of the release database (``make eco1-trial``).

@@ -15,7 +15,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(ECO1_VARIANT) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: eco1 eco1-src eco1-synth eco1-edit eco1-swap eco1-finish eco1-gds
+.PHONY: eco1 eco1-src eco1-synth eco1-edit eco1-route eco1-fill eco1-swap eco1-finish eco1-gds
 
 eco1-src:
 	eco/apply.sh eco/eco1.patch $(ECO1_SRC)
@@ -58,48 +58,86 @@ $(ECO1_KEYS)/cones.done: $(ECO1_KEYS)/cones.key $(ECO1_KEYS)/synth.done $(ECO1_B
 	  $(ECO1_LIBERTY) 2>&1 | tee $(ECO1_LOGS)/5_0_eco1_cones.log
 	touch $@
 
-# Trial: the whole edit, repair and route on a scratch copy under build/eco1/trial, with its figures against the
+# Trial: the edit, the route and the fill on a scratch copy under build/eco1/trial, with its figures against the
 # release database. It bounds the goals of the ECO configuration before the signed-off run, and is not part of
-# make eco1.
-$(ECO1_KEYS)/trial.key: $(ECO1_KEYS)/cones.key flow-force
+# make eco1. Each step saves its database: the edit writes 5_1_eco1_grt.odb (the dirty nets with their global
+# routes), the route 5_2_eco1_route.odb and the fill 5_3_fillcell.odb.
+ECO1_THREADS = 12
+# Wires of other nets within this distance (um) of a new cell are released to the router (eco/eco1_route.tcl)
+ECO1_MARGIN = 0.5
+ECO1_RUN = $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 TGR_ECO1_THREADS=$(ECO1_THREADS) TGR_ECO1_MARGIN=$(ECO1_MARGIN) run
+
+# eco1_step SCRIPT OUT LOG: one step's script into folder OUT
+define eco1_step
+	mkdir -p $(ECO1_LOGS) $2
+	$(ECO1_ENV) TGR_ECO1_OUT=$2 $(ECO1_RUN) RUN_SCRIPT=$(abspath eco/$1) RUN_LOG_NAME_STEM=$3
+endef
+# eco1_figures OUT LOG: the ECO's figures against the release database
+define eco1_figures
+	TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_RESULT=$1/5_3_fillcell.odb \
+	  TGR_ECO1_FIGURES=$1/eco1_figures.txt $(ECO1_RUN) \
+	  RUN_SCRIPT=$(abspath eco/eco1_figures.tcl) RUN_LOG_NAME_STEM=$2
+endef
+
+# Keys: the trial's steps and the real steps have the same inputs, so their keys are equal
+$(ECO1_KEYS)/trial.key $(ECO1_KEYS)/edit.key: $(ECO1_KEYS)/cones.key flow-force
 	@scripts/stage_key.sh $@ $(ECO1_KEYS)/cones.key "$(FLOW_SETTINGS) NUM_CORES=8" $(ECO1_INPUTS_edit)
+$(ECO1_KEYS)/trial_route.key: $(ECO1_KEYS)/trial.key flow-force
+	@scripts/stage_key.sh $@ $< "$(ECO1_THREADS) $(ECO1_MARGIN)" eco/eco1_route.tcl
+$(ECO1_KEYS)/route.key: $(ECO1_KEYS)/edit.key flow-force
+	@scripts/stage_key.sh $@ $< "$(ECO1_THREADS) $(ECO1_MARGIN)" eco/eco1_route.tcl
+$(ECO1_KEYS)/trial_fill.key: $(ECO1_KEYS)/trial_route.key flow-force
+	@scripts/stage_key.sh $@ $< "" eco/eco1_fill.tcl eco/eco1_figures.tcl
+$(ECO1_KEYS)/fill.key: $(ECO1_KEYS)/route.key flow-force
+	@scripts/stage_key.sh $@ $< "" eco/eco1_fill.tcl eco/eco1_figures.tcl
 
 $(ECO1_KEYS)/trial.done: $(ECO1_KEYS)/trial.key $(ECO1_KEYS)/cones.done $(ECO1_BASE_KEYS)/finish.done
-	mkdir -p $(ECO1_LOGS) $(ECO1_TRIAL)
-	$(ECO1_ENV) TGR_ECO1_OUT=$(ECO1_TRIAL) $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
-	  RUN_SCRIPT=$(abspath eco/eco1.tcl) RUN_LOG_NAME_STEM=5_0_eco1_trial
-	TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_RESULT=$(ECO1_TRIAL)/5_3_fillcell.odb \
-	  TGR_ECO1_FIGURES=$(ECO1_TRIAL)/figures.txt $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
-	  RUN_SCRIPT=$(abspath eco/eco1_figures.tcl) RUN_LOG_NAME_STEM=5_0_eco1_trial_figures
+	$(call eco1_step,eco1.tcl,$(ECO1_TRIAL),5_0_eco1_trial)
 	touch $@
 
-# The ECO itself, on the release database, into the eco1 results. The trial runs the same script on the same
-# inputs with the same thread count, so its key equals this stage's key. Where a finished trial has that key, its
-# database is the result and the route is not run a second time.
-$(ECO1_KEYS)/edit.key: $(ECO1_KEYS)/cones.key flow-force
-	@scripts/stage_key.sh $@ $(ECO1_KEYS)/cones.key "$(FLOW_SETTINGS) NUM_CORES=8" $(ECO1_INPUTS_edit)
+$(ECO1_KEYS)/trial_route.done: $(ECO1_KEYS)/trial_route.key $(ECO1_KEYS)/trial.done
+	$(call eco1_step,eco1_route.tcl,$(ECO1_TRIAL),5_0_eco1_trial_route)
+	touch $@
+
+$(ECO1_KEYS)/trial_fill.done: $(ECO1_KEYS)/trial_fill.key $(ECO1_KEYS)/trial_route.done
+	$(call eco1_step,eco1_fill.tcl,$(ECO1_TRIAL),5_0_eco1_trial_fill)
+	$(call eco1_figures,$(ECO1_TRIAL),5_0_eco1_trial_figures)
+	touch $@
+
+# The ECO itself, on the release database, into the eco1 results. The trial runs the same scripts on the same
+# inputs with the same thread counts, so its keys equal these stages' keys. Where a finished trial step has its
+# stage's key, its outputs are taken and the step is not run a second time.
+# eco1_take STAGE FILES: copies FILES from the trial when its step STAGE is done with this stage's key
+eco1_take = [ -f $(ECO1_KEYS)/$1.done ] && [ $(ECO1_KEYS)/$1.done -nt $(ECO1_KEYS)/$1.key ] && \
+  cmp -s $(ECO1_KEYS)/$1.key $(@:.done=.key) && echo "eco1: the trial step $1 has this stage's key; its outputs are taken" && \
+  (cd $(ECO1_TRIAL) && cp $2 $(ECO1_RESULTS)/)
 
 $(ECO1_KEYS)/edit.done: $(ECO1_KEYS)/edit.key $(ECO1_KEYS)/cones.done $(ECO1_BASE_KEYS)/finish.done
 	mkdir -p $(ECO1_LOGS) $(ECO1_RESULTS)
-	if [ -f $(ECO1_KEYS)/trial.done ] && [ $(ECO1_KEYS)/trial.done -nt $(ECO1_KEYS)/trial.key ] && \
-	  cmp -s $(ECO1_KEYS)/trial.key $(ECO1_KEYS)/edit.key; then \
-	  echo "eco1: the trial in $(ECO1_TRIAL) has this stage's key, and its database is taken"; \
-	  cp $(ECO1_TRIAL)/5_3_fillcell.odb $(ECO1_TRIAL)/5_1_grt.sdc $(ECO1_TRIAL)/scan_chains.txt $(ECO1_RESULTS)/; \
-	  cp $(ECO1_LOGS)/5_0_eco1_trial.log $(ECO1_LOGS)/5_1_eco1_edit.log; \
-	else \
-	  $(ECO1_ENV) TGR_ECO1_OUT=$(ECO1_RESULTS) $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
-	    RUN_SCRIPT=$(abspath eco/eco1.tcl) RUN_LOG_NAME_STEM=5_1_eco1_edit; \
-	fi
-	TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_RESULT=$(ECO1_RESULTS)/5_3_fillcell.odb \
-	  TGR_ECO1_FIGURES=$(ECO1_RESULTS)/eco1_figures.txt $(ECO1_MAKE) -j1 NUM_CORES=8 TGR_RVT=1 run \
-	  RUN_SCRIPT=$(abspath eco/eco1_figures.tcl) RUN_LOG_NAME_STEM=5_2_eco1_figures
+	$(call eco1_take,trial,5_1_eco1_grt.odb 5_1_grt.sdc scan_chains.txt congestion_eco1.rpt eco1_new_cells.txt) || \
+	  $(ECO1_ENV) TGR_ECO1_OUT=$(ECO1_RESULTS) $(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1.tcl) \
+	    RUN_LOG_NAME_STEM=5_1_eco1_edit
+	touch $@
+
+$(ECO1_KEYS)/route.done: $(ECO1_KEYS)/route.key $(ECO1_KEYS)/edit.done
+	$(call eco1_take,trial_route,5_2_eco1_route.odb eco1_routed_nets.txt eco1_released_nets.txt \
+	  detailed_route.log) || \
+	  TGR_ECO1_OUT=$(ECO1_RESULTS) $(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_route.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_eco1_route
+	touch $@
+
+$(ECO1_KEYS)/fill.done: $(ECO1_KEYS)/fill.key $(ECO1_KEYS)/route.done
+	$(call eco1_take,trial_fill,5_3_fillcell.odb eco1_figures.txt) || { \
+	  TGR_ECO1_OUT=$(ECO1_RESULTS) $(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_fill.tcl) \
+	    RUN_LOG_NAME_STEM=5_3_eco1_fill && \
+	  $(call eco1_figures,$(ECO1_RESULTS),5_3_eco1_figures); }
 	touch $@
 
 # Threshold-swap round, finishing and GDS of the release flow, on the eco1 variant
-$(ECO1_KEYS)/swap.key: $(ECO1_KEYS)/edit.key flow-force
-	@scripts/stage_key.sh $@ $(ECO1_KEYS)/edit.key "$(FLOW_SETTINGS) NUM_CORES=8" flow/eco.tcl
+$(ECO1_KEYS)/swap.key: $(ECO1_KEYS)/fill.key flow-force
+	@scripts/stage_key.sh $@ $(ECO1_KEYS)/fill.key "$(FLOW_SETTINGS) NUM_CORES=8" flow/eco.tcl
 
-$(ECO1_KEYS)/swap.done: $(ECO1_KEYS)/swap.key $(ECO1_KEYS)/edit.done
+$(ECO1_KEYS)/swap.done: $(ECO1_KEYS)/swap.key $(ECO1_KEYS)/fill.done
 	$(ECO1_MAKE) -j1 do-5_route.sdc
 	$(ECO1_MAKE) -j1 NUM_CORES=8 run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco TGR_RVT=1
 	touch $@
@@ -118,9 +156,11 @@ $(ECO1_KEYS)/gds.done: $(ECO1_KEYS)/gds.key $(ECO1_KEYS)/finish.done
 	$(ECO1_MAKE) -j1 NUM_CORES=8 do-gds TGR_RVT=1
 	touch $@
 
-.PHONY: eco1-trial
-eco1-trial: $(ECO1_KEYS)/trial.done
+.PHONY: eco1-trial eco1-route
+eco1-trial: $(ECO1_KEYS)/trial_fill.done
 eco1-edit: $(ECO1_KEYS)/edit.done
+eco1-route: $(ECO1_KEYS)/route.done
+eco1-fill: $(ECO1_KEYS)/fill.done
 eco1-swap: $(ECO1_KEYS)/swap.done
 eco1-finish: $(ECO1_KEYS)/finish.done
 eco1-gds: $(ECO1_KEYS)/gds.done

@@ -3,7 +3,8 @@
 #
 # Inputs come from the environment: TGR_ECO1_START (6_final.odb), TGR_ECO1_SDC (5_1_grt.sdc of the release),
 # TGR_ECO1_SPEF (6_final.spef), TGR_ECO1_CHAINS (its scan_chains.txt), TGR_ECO1_CONES (from eco1_cones.py) and
-# TGR_ECO1_OUT, the folder that receives 5_3_fillcell.odb, 5_1_grt.sdc and scan_chains.txt.
+# TGR_ECO1_OUT, the folder that receives 5_1_eco1_grt.odb (the edited database with the global routes of the
+# dirty nets, for eco/eco1_route.tcl), 5_1_grt.sdc, scan_chains.txt and eco1_new_cells.txt.
 # A dry run (TGR_ECO1_DRY=1, with TGR_ECO1_SPEF empty on a database that has no extraction) stops after the repair
 # and writes eco1_dry.odb instead, without routing.
 
@@ -34,6 +35,16 @@ proc report_timing_state {label} {
 }
 
 # Start state
+# The fill cells go so that the new cells find free sites. Each is noted with its master, place and orientation,
+# and every one that no new cell covers is put back under its own name after the repair, so that the start's fill
+# stays where it was and only the gaps around new cells get new fill (named eco1_*, in eco/eco1_route.tcl).
+set start_fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend start_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+}
 remove_fillers
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
@@ -872,6 +883,61 @@ foreach inst [$block getInsts] {
   }
 }
 elapsed "repair"
+
+# Fill of the start back in place, except where a new cell stands. Every cell here is one row high, which the
+# loop checks, so a fill cell can only meet new cells of its own row.
+set new_boxes {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] - [$box yMin] != $row_height} {
+    error "ECO1: new cell [$inst getName] is not one row high"
+  }
+  dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set handle [open $out/eco1_new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
+set fill_back 0
+set fill_gone {}
+foreach entry $start_fill {
+  lassign $entry name master x y orient status
+  set fill_master [$db findMaster $master]
+  if {[$fill_master getHeight] != $row_height} {
+    error "ECO1: fill cell $name is not one row high"
+  }
+  set width [$fill_master getWidth]
+  set covered 0
+  if {[dict exists $new_boxes $y]} {
+    foreach box [dict get $new_boxes $y] {
+      lassign $box x1 x2
+      if {$x < $x2 && $x1 < $x + $width} {
+        set covered 1
+        break
+      }
+    }
+  }
+  if {$covered} {
+    lappend fill_gone $name
+    continue
+  }
+  set inst [odb::dbInst_create $block $fill_master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr fill_back
+}
+puts "ECO1: $fill_back fill cells of the start back in place, [llength $fill_gone] under new cells"
+foreach name $fill_gone {
+  puts "ECO1 removed fill: $name"
+}
+global_connect
+elapsed "fill"
 if {[env_var_equals TGR_ECO1_DRY 1]} {
   write_db $out/eco1_dry.odb
   puts "ECO1: dry run ends before the route"
@@ -879,8 +945,7 @@ if {[env_var_equals TGR_ECO1_DRY 1]} {
 }
 
 # Routing
-# Wires go from every net whose pins changed or whose cells moved. The global router then routes the dirty nets,
-# and the detailed router runs on the whole block with the flow's settings.
+# Wires go from every net whose pins changed or whose cells moved, and the global router routes those nets.
 set moved {}
 dict for {name entry} $start_cells {
   set inst [$block findInst $name]
@@ -909,74 +974,7 @@ foreach net [$block getNets] {
 puts "ECO1: wires of $rerouted changed nets removed"
 global_route -end_incremental -congestion_report_file $out/congestion_eco1.rpt
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -output_drc $out/route_drc.rpt
-
-# An incremental route can stop on a pin without access points (DRT-1231), on a net the edit did not touch.
-# That net's wires go too, and the route runs again. The router still sweeps the whole block, and on 14 threads
-# it passed 34 GB a third of the way through its first pass, so it gets 8.
-set_thread_count 8
-set route_command [list detailed_route {*}$route_args]
-set routed 0
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  set route_log $out/detailed_route_$attempt.log
-  if {![catch {tee -file $route_log $route_command} message]} {
-    set routed 1
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [set handle [open $route_log]]]]
-  close $handle
-  if {![llength $pins]} {
-    error "ECO1: detailed route failed: $message"
-  }
-  foreach {text pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "ECO1: DRT-1231 on $pin, wires of [$net getName] removed"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-if {!$routed} {
-  error "ECO1: detailed route still failed after $attempt attempts"
-}
-set_thread_count 8
-# The route must end clean: the last pass's count of violations is read from the router's log
-set handle [open $route_log]
-set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
-close $handle
-if {![llength $counts]} {
-  error "ECO1: no count of violations in $route_log"
-}
-if {[lindex $counts end] != 0} {
-  error "ECO1: detailed route ended with [lindex $counts end] violations"
-}
-puts "ECO1: detailed route ended with 0 violations after [expr {[llength $counts] / 2}] passes"
-elapsed "route"
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  error "ECO1: $unrouted nets without wires after the route"
-}
-
-write_db $out/5_3_fillcell.odb
+# The route is a stage of its own (eco/eco1_route.tcl): the guides of the dirty nets stay in the database
+write_db $out/5_1_eco1_grt.odb
 file copy -force $::env(TGR_ECO1_SDC) $out/5_1_grt.sdc
 elapsed "done"

@@ -1,5 +1,5 @@
 # Figures of an ECO database against the release database: cells added, removed, moved and resized, and nets
-# whose wires differ. Fill cells are counted apart, since the fill is placed again around every new cell.
+# whose wires differ. Fill cells (fillers and decaps) are counted apart.
 
 proc load {path} {
   set db [odb::dbDatabase_create]
@@ -16,13 +16,22 @@ proc cells {block} {
   }
   return $cells
 }
+# Fill: every master of class CORE SPACER (fillers and decaps)
+set fill_masters {}
+foreach lib [[$start getDb] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      dict set fill_masters [$master getName] 1
+    }
+  }
+}
 set before [cells $start]
 set after [cells $result]
 
 set figures {cells_added 0 cells_removed 0 cells_moved 0 cells_resized 0 fill_added 0 fill_removed 0}
 set listed {}
 dict for {name entry} $after {
-  set fill [string match FILLER* [lindex $entry 3]]
+  set fill [dict exists $::fill_masters [lindex $entry 3]]
   if {![dict exists $before $name]} {
     dict incr figures [expr {$fill ? "fill_added" : "cells_added"}]
     if {!$fill} {
@@ -42,7 +51,7 @@ dict for {name entry} $after {
 }
 dict for {name entry} $before {
   if {![dict exists $after $name]} {
-    set fill [string match FILLER* [lindex $entry 3]]
+    set fill [dict exists $::fill_masters [lindex $entry 3]]
     dict incr figures [expr {$fill ? "fill_removed" : "cells_removed"}]
     if {!$fill} {
       lappend listed "removed $name [lindex $entry 3]"

@@ -140,11 +140,99 @@ links next to new flops (+4.5 and +7.1 ps against the 10 ps margin), and
 three buffers mended them. The new cells lie in the west of the core, next
 to the register block and the event ports, with no start cell moved.
 
+Fill
+----
+
+The edit notes the release's 111,864 fill cells (fillers and decaps),
+takes them out so that the new cells find free sites, and after the repair
+puts back under its own name every one that no new cell covers: 111,656
+came back and 208 stayed out under new cells. New fill, named
+``eco1_FILLER_*``, goes only into the gaps beside the new cells after the
+route (286 cells). The filler chooses a gap's fill by the threshold voltage
+of the cells beside it, and the release's swap round has put RVT cells into
+the block since its own fill, so the RVT fill cells join the list
+(``eco/eco1_fill.tcl``; without them it stopped with DPL-0050).
+
+Route
+-----
+
+The router must leave the release's wiring alone except where the ECO
+needs room. Four attempts led to the route that the ECO now uses
+(``eco/eco1_route.tcl``):
+
+.. list-table:: ECO route attempts (trial on a scratch copy, 12 threads unless noted)
+   :header-rows: 1
+
+   * - Attempt
+     - Method
+     - Result
+   * - 1 (previous session, 8 threads)
+     - the flow's detailed route on the whole block, wires of the 90 changed
+       nets removed
+     - every pass swept the whole die (28 min, 34.5 GB); 511 and 686
+       violations after the first pass, DRT-1231 at an untouched flop's
+       scan enable; stopped after 2 h 5 min
+   * - 2
+     - every net that keeps its wires made special for the route, its wire
+       detached and its shapes standing as special wiring; only the 269
+       nets without wires routed
+     - passes of 1 to 2 min at 6 to 8 GB, but the violations fell slowly
+       (270, 79, 100, 47 ... 14 after 25 passes, 20 after 28): a new cell
+       stands where the release had fill, under other nets' wires on M2 and
+       M3, which the router could not move. Stopped after 30 passes.
+   * - 3
+     - as 2, and every net with a shape on M1 to M3 within 0.5 um of a new
+       cell released to the router with its wire (654 nets)
+     - 421, 117, 127, 13, 1, 1, 0 violations in 7 passes, but the router
+       stopped while writing its result (DRT-0300, preferred access point
+       not found)
+   * - 4
+     - as 3, and every stored access point cleared first, so that the router
+       finds them all again as in a first route
+     - 0 violations after 7 passes; the held wires' digest (1,749,388
+       shapes) equal before and after
+
+DRT-0300 comes from cells whose threshold voltage changed after the
+release's route (its own swap round, and the edit's repair): they keep the
+access points of their old master, and the router reuses them for the new
+master without writing them back. Clearing only those 25 cells' access
+points left the error in place; clearing all of them mended it, at the cost
+of the full pin access analysis (about 4.5 min on 12 threads).
+
+The trial's route step took 17 min in all (pin access 4.5 min, 7 passes
+9.3 min, peak 11.5 GB). Its result against the release database
+(``eco/eco1_figures.tcl``)::
+
+   cells_added = 179
+   cells_removed = 66
+   cells_moved = 0
+   cells_resized = 0
+   fill_added = 286
+   fill_removed = 208
+   nets_rerouted = 174
+   nets_new = 179
+   clock_nets_rerouted = 11
+
+Of the 174 nets whose wires changed, 90 are the nets whose pins changed and
+84 are released neighbours that the router moved; the other 570 released
+nets kept their wires. Eleven of them are clock nets: the two leaves that
+took new flops (``clk_core_leaf10``, ``clk_fab_leaf0``) and nine clock nets
+near new cells, among them the leaves ``clk_core_leaf8``, ``clk_core_leaf9``
+and ``clk_fab_leaf2``. No clock buffer moved; the clock check below
+measures what the moved wires did to insertion and skew.
+
 Goals
 -----
 
-The cell goals in ``signoff/balalaika_tgr_eco1.toml`` come from the edit,
-which repeats exactly on the same inputs:
+The goals in ``signoff/balalaika_tgr_eco1.toml`` come from the trial,
+which repeats exactly on the same inputs. The frozen check on the trial's
+database (``signoff run signoff/balalaika_tgr_eco1.toml --only
+frozen,goals`` on a scratch variant holding the trial's database, 3.7 min)
+measured the same cells and counted 419 nets rerouted: 174 nets with other
+wires, 179 new nets and the 66 nets that the edit removed. It found that an
+added cell needs no ``except`` entry, since no kept aspect forbids one, and
+that a pattern which matches no change fails; ``eco1_*`` was taken out of
+the ``except`` list.
 
 .. list-table::
    :header-rows: 1
@@ -157,50 +245,14 @@ which repeats exactly on the same inputs:
      - 164 gates and 12 flops of the patch's synthesis, and 3 hold buffers
    * - ``cells_removed``
      - 66
-     - 63 gates of the replaced cones and 3 flops
+     - 63 gates of the replaced cones and 3 flops (fill is not counted)
    * - ``cells_moved``
      - 0
      - start cells are locked around every legalization
    * - ``nets_rerouted``
-     - not set
-     - the trial route did not finish (below)
-
-The frozen check has not yet run on an ECO database, so the ``except``
-names and the way it counts fill are not yet confirmed.
-
-Incremental route: stopped
---------------------------
-
-The trial (``make eco1-trial``, 8 threads) removed the wires of the 90
-changed nets and ran the detailed router on the whole block. Every pass
-swept the whole die and took about as long on 8 threads as the release
-route's passes on 14, at 34.5 GB::
-
-   attempt 0, pass 0: 28 min, 511 violations
-   attempt 0, pass 1: stopped at 90% (143 violations) by
-     [ERROR DRT-1231] Pin lanes\[1\].u_lane.b_part\[1\]$_DFF_P_/SE does not have access point
-   attempt 1, pass 0: 686 violations
-   attempt 1, pass 1: 70% after 22 min, one thread busy on the last region
-
-The pin of DRT-1231 belongs to a flop that the ECO did not touch. The
-script removed the wires of its net (``scan_enable_leaf_62_net``) and
-started the route again, as planned, but the second attempt was stopped at
-14:30 after 2 h 5 min in all, so that the work could land. The router
-reroutes far more than the 90 nets: the violations it makes around the
-edit (500 to 700) take passes over the whole block to clear.
-
-Two runs beside the trial were killed by the kernel for memory: the real
-``make eco1`` (started first, 28 GB when killed) and a release sign-off
-run. An ECO route at 8 threads needs the machine alone, so a trial and the
-real run cannot overlap. ``make eco1`` now takes the trial's database when
-the trial has the edit stage's key (same script, inputs and thread count),
-rather than route a second time.
-
-The next attempt routes only the changed nets: in a scratch session the
-unchanged nets are made special, their wires kept as special wiring, the
-router routes the changed nets alone, and their wiring is spliced into the
-ECO database. That holds every neighbour and clock trunk, so the rerouted
-nets are exactly the changed ones.
+     - 419
+     - 90 nets with changed pins, 84 neighbours moved by the router, 179
+       new nets and 66 removed nets, from the trial route
 
 Not run
 -------

@@ -103,9 +103,9 @@ start = "build/flow/results/asap7/balalaika_tgr/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V7", "M9", "V8"]
 except = [
-  # added: the new cones' gates and the repair's buffers, all named eco1_*
-  "eco1_*",
-  # added: the carried count, the pending count and the drop synchronizer
+  # added flops, new sinks of the clock tree: the carried count, the pending
+  # count and the drop synchronizer (the new gates and the repair's buffers,
+  # all named eco1_*, are added cells, which the kept aspects allow)
   "u_event_drop.count*", "u_event_drop.pending*", "u_regs.drop_sync.*",
   # removed: the release's one-bit pending flag (also under the pattern above)
   # and the drop bit of the shared event synchronizer
@@ -125,7 +125,9 @@ reason = "ECO 1 adds the drop count port's registers, the drop synchronizer and 
 
 # ECO 1 targets (derivations in runs/12_eco1.rst): the patch's synthesis adds
 # 164 gates and 12 flops and the hold repair 3 buffers; the sweep removes 63
-# gates and the patch 3 flops; no start cell moves.
+# gates and the patch 3 flops; no start cell moves. The trial route on a
+# scratch copy rerouted 90 nets whose pins changed and 84 neighbours near new
+# cells, and the edit made 179 nets and removed 66: 419 nets in all.
 [[goal]]
 figure = "cells_added"
 max = 179
@@ -137,3 +139,7 @@ max = 66
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 419
