@@ -45,7 +45,7 @@ ECO1_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p
 ECO1_ENV = TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_SDC=$(ECO1_BASE)/5_1_grt.sdc \
   TGR_ECO1_SPEF=$(ECO1_BASE)/6_final.spef \
   TGR_ECO1_CHAINS=$(ECO1_BASE)/scan_chains.txt TGR_ECO1_CONES=$(ECO1_CONES)
-ECO1_INPUTS_edit = $(ECO1_BASE_KEYS)/finish.key eco/eco1.tcl eco/eco1_cones.py eco/eco1_figures.tcl \
+ECO1_INPUTS_edit = $(ECO1_BASE_KEYS)/finish.key eco/eco1.tcl eco/eco1_cones.py \
   flow/config.mk flow/cts.mk flow/place.mk flow/route.mk
 
 # Functional patch: the cones of the changed registers, from both syntheses
@@ -174,3 +174,10 @@ eco1-picture:
 	TGR_ECO1_START=$(ECO1_BASE)/6_final.odb TGR_ECO1_RESULT=$(ECO1_RESULTS)/6_final.odb \
 	  TGR_PICTURE_BOXES=build/picture/eco1_boxes.txt openroad -threads 4 -exit -no_splash eco/eco1_picture.tcl
 	$(PYTHON_EXE) scripts/unit_picture.py build/picture/eco1_boxes.txt runs/12_eco1_area.png 900 600
+
+# runs/12_eco1_slack.rst: slack per mode and corner of both levels with the ECO's worst paths, from the report of
+# each level's sign-off run (generated; committed with the runs it compares)
+.PHONY: eco1-slack-table
+eco1-slack-table:
+	python3 eco/eco1_slack_table.py build/signoff/balalaika_tgr/report.json \
+	  build/signoff/balalaika_tgr_eco1/report.json runs/12_eco1_slack.rst

@@ -15,6 +15,9 @@ read_db $::env(TGR_ECO1_START)
 read_sdc $::env(TGR_ECO1_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+# The release's cell rules hold for the repair too: without them the hold repair took HB4xp67 delay cells, which
+# the flow bars (and which the chain trace of scripts/check_floorplan.tcl does not pass)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -215,7 +218,7 @@ gets $handle chain_title
 while {[gets $handle line] >= 0} {
   if {[string match "chain *" $line]} {
     set chain [lindex $line 1]
-    dict set chains $chain header [lrange $line 0 end-1]
+    dict set chains $chain header [join [lrange [split $line " "] 0 end-1] " "]
     dict set chains $chain members {}
   } else {
     dict with chains $chain {

@@ -254,17 +254,141 @@ the ``except`` list.
      - 90 nets with changed pins, 84 neighbours moved by the router, 179
        new nets and 66 removed nets, from the trial route
 
+The ECO
+-------
+
+``make eco1`` at ``7efa3fb`` ran every step itself (42 min, 18:09 to
+18:51, beside CI for its first 22 min), since a script input had changed
+after the trial's edit. The edit took 5.3 min, the route 16 min (7 passes,
+0 violations), the fill and figures 1 min, the release's swap round
+4.5 min, the final report 14 min and the GDS under a minute. Its figures
+against the release database equal the trial's to the last net (cells
+179 / 66 / 0 / 0, fill 286 / 208, nets 174 rerouted, 179 new, 11 of them
+clock nets). The held wires' digest was the same before and after the
+route.
+
+The new cells stand in the west of the core: the 58 cells of the drop port
+within (4.48, 96.12) to (15.55, 118.26) um, the 118 of the register block
+within (2.11, 106.11) to (21.11, 137.43) um and the three hold buffers
+within (0.38, 99.63) to (12.58, 146.61) um. ``runs/12_eco1_area.png``
+(``make eco1-picture``) shows the west of the block with added cells in red
+and removed cells in blue.
+
+The swap round, on the ECO database's own extraction, found no endpoint to
+mend::
+
+   ECO before: 0 setup and 9 hold endpoints, 0 slew and 0 capacitance violations
+   ECO: 0 cells swapped to RVT for hold
+   ECO after: 0 setup and 0 hold endpoints, 0 slew and 0 capacitance violations
+
+The nine hold endpoints before are the reading that the edit left in the
+database's timing state: the release's extraction, read for every net it
+still names, and estimates for the new nets (worst
+``u_regs.iti_byte[5].value[6]``, -6.7 ps, with the flow's margin). The
+round's fresh extraction of the ECO database reads none. Why the two
+differ on that release endpoint was not looked into; sign-off below judges
+hold on its own extraction.
+
+Sign-off of the ECO level
+-------------------------
+
+``make signoff-eco1 SIGNOFF_RECORD=--record SIGNOFF_JOBS=8`` at
+``7efa3fb``, on the database above (``signoff run
+signoff/balalaika_tgr_eco1.toml -j 8 --record``, 54 min, beside the
+release-bar run below)::
+
+   figures: ... synth_cells=62574 cell_area_um2=11492 wire_length_um=8.3019e+05 power_mw=124.41 period_ns=0.941 setup_slack_ns=0.01009 hold_slack_ns=0.003101 ...
+   SIGNOFF FAIL balalaika_tgr_eco1 (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+Everything but the wiring passed: frozen (ports, pins, pin order, outline,
+placement, clock tree and the M8 and M9 supply layers unchanged but for the
+listed cells), the goals (cells 179 / 66 / 0, nets rerouted 419 against
+419), equivalence of all 12,450 registers and 553 outputs with the patched
+synthesis, the crossings (the carried count, 70 crossings, as qualified
+data), gate-level simulation of all twelve runs, the bench, 28 of 30 and
+17 of 20 mutants, coverage 100% / 99.5%, the clocks, IR drop (2.85%),
+power (124.41 mW against 124.38) and LVS.
+
+Two checks failed, on one cause:
+
+- ``routing``: 18 corner spacings, 17 on M3 and 1 on M2
+  (``rules/Corner_Spacing``). Each pairs a net that the ECO routed or whose
+  wires the router moved with a net that the route held as special wiring;
+  14 lie in or beside the changed area, and four lie 29 to 84 um east of it, on
+  long released nets. The router ended with 0 violations, so it does not
+  count corner spacing against special wiring.
+- ``drc``: 3 markers of ``M3.S.6`` (corner-to-corner spacing between two
+  M3 shapes, 20 nm) at (50.07, 125.76), (51.62, 141.31) and
+  (12.73, 91.43) um, three of the same corners in the deck's windows.
+
+These stand in ``signoff/pending`` under ``balalaika_tgr_eco1``: the three
+route methods above (the whole block, every other net held, neighbours
+released) have not closed the wiring class. The next method found from
+these pairs is a second round: after the first route, every held net with a
+shape near a changed wire on the same layer joins the released nets, with
+its global-route guides kept, and the router runs again, so that it judges
+those corners between two regular nets.
+
+Timing against release 1.0, per mode and corner, with the ECO's worst path
+(``make eco1-slack-table``, from the report of both sign-off runs), is in
+``runs/12_eco1_slack.rst``. Setup at SS stays +10.1 ps on the same lane
+path. Hold at FF is +3.1 ps in both modes against release 1.0's 3.9 ps,
+now on the scan link ``u_sequencer.line[141]`` to ``u_config.armed/SI``
+next to the changed area; hold at SS fell from +25.8 to +17.1 ps and at TT
+from +13.0 to +9.4 ps on the same link. ``ahb_hrdata[3]`` lost 7.0 ps of
+its 141.0 ps at SS.
+
+The sign-off with the release bars (``signoff run
+signoff/balalaika_tgr_eco1.toml --release -j 6 --out
+build/signoff/release_eco1``, beside the run above, 69 min) gave the same
+figures and the same two failures; its record check compared the figures
+with the rows that the first run had written::
+
+   SIGNOFF FAIL balalaika_tgr_eco1 (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults
+
+Both runs started before the two rows went into ``signoff/pending``; with
+the rows, the release bars still fail, since an open item fails them.
+
+The project's own checks on the ECO database
+--------------------------------------------
+
+``make eco1-checks`` (after the sign-off run above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``eco1-xcheck``
+     - RTL and RTL with closed clock gates pass. The netlist run fails:
+       ``scan_out`` bits are X after reset. The routed netlist has the
+       scan chains, and in functional mode ``scan_out[3]`` carries
+       ``u_port_rs23.write_word[75]``, a data flop without reset. The
+       release's own netlist fails the same way (run by hand on
+       ``base/6_final.v``), since release 1.0's check runs on its
+       synthesized netlist, which has no chains. The check on a routed
+       netlist needs ``scan_out`` left out of the X test in functional mode.
+   * - ``eco1-scan-check``
+     - fails before simulating: the ECO wrote the chain headers of
+       ``scan_chains.txt`` with Tcl braces (``{scan_in[0]}``). Fixed in
+       ``eco/eco1.tcl``; takes a new ECO run.
+   * - ``eco1-clock-check``
+     - passes: ``clk_core`` 343.2 / 58.5 ps (as release 1.0), ``clk_fab``
+       286.3 / 53.1 ps (285.6 / 52.5)
+   * - ``eco1-vt-check``
+     - passes: 9.33% SLVT, 10 RVT cells (7 in release 1.0)
+   * - ``eco1-flow-check``
+     - fails ``scan_chains`` alone: the trace of chain 6 stops at
+       ``u_event_drop.pending[0]``, whose scan link goes through
+       ``eco1_hold19879``, an ``HB4xp67`` delay cell. The edit read the
+       database without the flow's don't-use list, so its hold repair took
+       cells that the flow bars and that the trace does not pass. Fixed in
+       ``eco/eco1.tcl`` (``set_dont_use``); takes a new ECO run.
+
 Not run
 -------
 
-Because the route did not finish, none of these ran on an ECO database:
-the threshold-swap round, finishing and GDS, the sign-off of
-``balalaika_tgr_eco1`` (frozen, goals, slack, equivalence, gate-level
-simulation and the rest), the project's checks on the ECO netlist, the
-ECO's views, LEF pin comparison and arc comparison, and the picture of the
-changed area. The function checks of the ECO level ran in CI on the
-patched copy (``.ci/run`` on a clean clone of ``3327b92``, 23.9 min beside a
-sign-off run): all twelve bench runs pass, 28 of 30 and 17 of 20 mutants are
-caught (as in release 1.0), and coverage is 100%
-of lines and 99.5% of branches. ``signoff --early`` passed on the patched
-synthesis.
+Not run on an ECO database that passes: a clean ``make signoff`` of both
+levels from an empty ``build/``, the scan shift simulation through every
+chain (it stopped on the chain file), and the four-state run on the routed
+netlist with ``scan_out`` left out.

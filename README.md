@@ -22,16 +22,18 @@ commit `b6379ee`, and `make signoff-record` at `741f660`, which shares every
 flow input with it, reused that build: the whole `signoff run` in both modes
 at SS, TT and FF ended `SIGNOFF PASS balalaika_tgr: 28 passed`, and the
 project's own checks and the view checks passed in the same `make` run
-(Release 1.0 below). Nothing stands in `signoff/pending`. The figures below
+(Release 1.0 below). No row of `balalaika_tgr` stands in `signoff/pending`. The figures below
 come from that release run (`runs/11_release.rst`, `runs/signoff.csv`). The RTL is frozen at commit `054807a` with a 257.58 x
 171.72 um outline.
 
 **Release 1.1 (level `balalaika_tgr_eco1`) is not signed off.** It makes
 `TILE_COUNT.DROPPED` count every dropped tile, as an ECO on the release 1.0
-database (`eco/`, Release 1.1 below). The patch, its bench run and the
-ECO's edit of the database are done. The ECO's incremental detailed route
-did not finish in its trial, so no ECO database has been finished or signed
-off yet (`runs/12_eco1.rst`).
+database (`eco/`, Release 1.1 below). The ECO database exists and its
+sign-off passed 27 checks and failed two: `routing` and `drc`, on 18 and 3
+corner spacings between wires that the ECO routed and wires that it held
+(`signoff/pending`). Three of the project's own checks also fail on it, two
+from faults of the ECO script that are now mended and one from the check's
+own definition (`runs/12_eco1.rst`).
 
 ## Targets and results
 
@@ -94,7 +96,7 @@ the routed database into `build/views/out`, and none is committed:
 constraints against flat STA on the routed block, and `make views-stack`
 times two stacked instances with the models alone (`doc/views.rst`).
 
-`signoff/pending` is empty. What stays open is listed under Known
+`signoff/pending` holds no row of release 1.0. What stays open is listed under Known
 weaknesses below; none of it is a sign-off item.
 
 ## Release 1.1
@@ -117,9 +119,19 @@ and the ECO's own goals. `make signoff` runs both levels.
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `make function-eco1` in CI at `3327b92` |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | `make function-eco1` in CI at `3327b92` |
 | Constraints | as release 1.0 | `--early` on the patched synthesis passes | `make early-eco1` in CI at `3327b92` |
-| Cells added / removed / moved | at most 179 / 66 / 0 | 179 / 66 / 0 in the trial's edit, not yet measured by sign-off | trial, `runs/12_eco1.rst` |
-| Nets rerouted | from a trial route | not set: the trial route did not finish | trial, `runs/12_eco1.rst` |
-| Timing, checks, views | as release 1.0; hold at FF against 3.9 ps | not run: no finished ECO database | - |
+| Cells added / removed / moved | at most 179 / 66 / 0 | 179 / 66 / 0 | `signoff run` of the ECO level at `7efa3fb` |
+| Nets rerouted | at most 419, from the trial route | 419 | `signoff run` of the ECO level at `7efa3fb` |
+| Frozen | ports, pins, pin order, outline, placement, clock tree, M8/M9 supply | unchanged but for the listed cells | `signoff run` of the ECO level at `7efa3fb` |
+| Setup / hold | met at every corner; hold at FF against release 1.0's 3.9 ps | setup +10.1 ps at SS; hold +3.1 ps at FF in both modes (`runs/12_eco1_slack.rst`) | `signoff run` of the ECO level at `7efa3fb` |
+| Routing and DRC | no violation | 18 corner spacings (M2, M3) and 3 `M3.S.6` markers: open, in `signoff/pending` | `signoff run` of the ECO level at `7efa3fb` |
+| Other sign-off checks | as release 1.0 | 27 pass: equivalence, gate-level simulation, crossings, clocks, IR 2.85%, power 124.41 mW, LVS and the rest | `signoff run` of the ECO level at `7efa3fb` |
+| Own checks | as release 1.0 | clock (343.2 / 58.5 and 286.3 / 53.1 ps) and SLVT share (9.33%) pass; four-state run on the routed netlist, scan shift and chain trace fail (`runs/12_eco1.rst`) | `make eco1-checks` at `7efa3fb` |
+
+No clean `make signoff` of both levels has run yet. The ECO level's figures
+come from `make eco1` and `make signoff-eco1` at `7efa3fb` on the release
+database that `b3acdf6` rebuilt from an empty `build/`; `signoff run
+signoff/balalaika_tgr_eco1.toml --release` ran beside them: SIGNOFF FAIL,
+28 passed, failed `routing` and `drc` (`runs/12_eco1.rst`).
 
 ## Building
 
@@ -194,9 +206,25 @@ pin rules (`scripts/check_floorplan.tcl`).
   core can take its configuration copy about 177 ps later, a mix of old and
   reset values, and arm for up to three beats (finding E7 in
   `doc/design_review.rst`). Both releases behave so, and no test covers it.
-- The ECO's incremental detailed route sweeps the whole block on every
-  pass (about 28 minutes a pass on 8 threads, 34.5 GB) and stopped once on
-  DRT-1231 at a pin that the ECO did not touch. Its trial did not finish in
-  2 h 5 min (`runs/12_eco1.rst`).
+- The ECO's route holds every net away from the change as fixed special
+  wiring and releases to the router only the nets within 0.5 um of a new
+  cell. The router does not count corner spacing against the held wiring,
+  so 18 corner spacings (and 3 `M3.S.6` markers) remain between changed and
+  held wires; they stand in `signoff/pending`. The router moved 84 of the
+  654 released neighbours, 11 clock nets among the nets it rerouted, so
+  clock wires near the change are not the release's. The route clears every
+  stored access point first, since the router stops with DRT-0300 on cells
+  whose threshold voltage changed after the release's route
+  (`runs/12_eco1.rst`).
+- The ECO database at `7efa3fb` was made before two faults of `eco/eco1.tcl`
+  were mended: its chain list has braced headers, which the scan shift
+  check cannot read, and its three hold buffers are `HB4xp67` delay cells,
+  which the flow's don't-use list bars and the chain trace of the
+  floorplan check does not pass. A new `make eco1` takes both fixes; its
+  cell counts may then differ from the goals set from the trial.
+- The four-state run (`scripts/xcheck.sh`) tests `scan_out` for X after
+  reset. On a routed netlist the chains end on data flops without reset,
+  so it fails on release 1.0's routed netlist as on the ECO's; release 1.0
+  ran it on the synthesized netlist only.
 - The layout picture labels cells by the registers they feed and leaves
   hold buffers and the cells behind them unlabelled (about 1,250 in `ct15`).
