@@ -6,8 +6,9 @@ Release 1.0 merges drops of one kind that meet a handshake in progress, so
 Release 1.1 carries a count with each drop request. This record gives the
 patch, the review of its plan, the synthesis and the cones that the ECO
 brings into the routed release database, the trial that set the ECO's
-goals, the ECO itself (flow variant ``eco1``), and the sign-off of both
-levels from one ``make signoff-record`` in an empty ``build/``.
+goals, the ECO itself (flow variant ``eco1``), its sign-off, the project's
+checks and the views on it. A clean ``make signoff`` of both levels from an
+empty ``build/`` has not run yet.
 
 Patch
 -----
@@ -384,6 +385,26 @@ The project's own checks on the ECO database
        database without the flow's don't-use list, so its hold repair took
        cells that the flow bars and that the trace does not pass. Fixed in
        ``eco/eco1.tcl`` (``set_dont_use``); takes a new ECO run.
+
+The hand-off views of the ECO database
+--------------------------------------
+
+``make eco1-views`` (after the checks; ``make signoff-eco1`` took 88 min in
+all and ended with status 1, from the sign-off verdict and the three checks
+above) built the views into ``build/views_eco1`` and passed every check on
+them:
+
+- LEF check: 257.58 x 171.72 um, 1,102 pins, the supply pins on M9.
+- LEF pins against release 1.0's (``scripts/lef_pins.py``): 1,102 pins and
+  1,148 shapes equal.
+- Arc comparison, early and late: all 4,376 port arcs within 10 ps of flat
+  timing at SS, TT and FF.
+- Hand-off SDC check: 4,376 arcs within 1 ps in ``func`` at every corner;
+  in ``shift`` 3 or 4 arcs beyond it, all explained
+  (``scripts/views/sdc_known.txt``), as in release 1.0.
+- Stacked pair: at SS the broadcast meets setup by 447.7 ps and hold by
+  256.3 ps, the DRAM bus by 1,486.9 and 156.0 ps; at FF by 667.7 / 131.9
+  and 1,620.7 / 79.6 ps, the release's figures.
 
 Not run
 -------

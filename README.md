@@ -126,6 +126,7 @@ and the ECO's own goals. `make signoff` runs both levels.
 | Routing and DRC | no violation | 18 corner spacings (M2, M3) and 3 `M3.S.6` markers: open, in `signoff/pending` | `signoff run` of the ECO level at `7efa3fb` |
 | Other sign-off checks | as release 1.0 | 27 pass: equivalence, gate-level simulation, crossings, clocks, IR 2.85%, power 124.41 mW, LVS and the rest | `signoff run` of the ECO level at `7efa3fb` |
 | Own checks | as release 1.0 | clock (343.2 / 58.5 and 286.3 / 53.1 ps) and SLVT share (9.33%) pass; four-state run on the routed netlist, scan shift and chain trace fail (`runs/12_eco1.rst`) | `make eco1-checks` at `7efa3fb` |
+| Views | LEF pins unchanged; arcs within 10 ps at SS, TT and FF; stacked pair at SS and FF | 1,102 pins and 1,148 shapes equal; 4,376 arcs within 10 ps at every corner; stacked pair met with the release's figures | `make eco1-views` at `7efa3fb` |
 
 No clean `make signoff` of both levels has run yet. The ECO level's figures
 come from `make eco1` and `make signoff-eco1` at `7efa3fb` on the release
