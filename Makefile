@@ -10,16 +10,16 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/balalaika_tgr.toml
 SIGNOFF_JOBS ?= 7
-ECO1_CONFIG := signoff/balalaika_tgr_eco1.toml
+ECO2_CONFIG := signoff/balalaika_tgr_eco2.toml
 
-.PHONY: ci model-test cases cases-check function function-eco1 ci-place early early-eco1 floorplan-check signoff \
-  signoff-base signoff-eco1 signoff-record layout-picture
+.PHONY: ci model-test cases cases-check function function-eco2 ci-place early early-eco2 floorplan-check signoff \
+  signoff-base signoff-eco2 signoff-record layout-picture
 
-# The function checks of both levels, the flow through global placement and the synthesis of the ECO 1 sources run
+# The function checks of both levels, the flow through global placement and the synthesis of the ECO 2 sources run
 # side by side.
 ci: model-test cases-check
-	$(MAKE) --no-print-directory -j 4 function function-eco1 ci-place eco1-synth
-	$(MAKE) --no-print-directory -j 3 early early-eco1 floorplan-check
+	$(MAKE) --no-print-directory -j 4 function function-eco2 ci-place eco2-synth
+	$(MAKE) --no-print-directory -j 3 early early-eco2 floorplan-check
 
 # reference model
 model-test:
@@ -35,9 +35,9 @@ cases-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# the same on the patched sources of ECO 1
-function-eco1: eco1-src
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco1
+# the same on the patched sources of ECO 2
+function-eco2: eco2-src
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco2
 
 include flow/flow.mk
 
@@ -51,27 +51,29 @@ ci-place:
 early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# constraints of ECO 1 on its synthesized netlist, since CI does not run the database ECO
-early-eco1: eco1-synth
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --early $(ECO1_RESULTS)/1_2_yosys.v --out build/signoff/early_eco1
+# constraints of ECO 2 on its synthesized netlist, since CI does not place it
+early-eco2: eco2-synth
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --early $(ECO2_RESULTS)/1_2_yosys.v --out build/signoff/early_eco2
 
 floorplan-check:
 	TGR_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb TGR_SYNTH=$(FLOW_RESULTS)/1_synth.odb \
 	  openroad -threads 4 -exit -no_splash scripts/check_floorplan.tcl
 include scripts/checks.mk
 include scripts/views.mk
-include eco/eco1.mk
+include eco/eco2.mk
 include eco/checks.mk
 
 # The flow to GDS, then the whole sign-off and the project's own checks. Each part runs even when one before it
 # fails, and the target fails if any did. signoff-record also renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-# The two levels go side by side: release 1.0's sign-off, checks and views start once its GDS is written, while
-# the ECO runs on its database; the ECO level's sign-off, checks and views follow the ECO. Each sign-off run keeps
-# its log under build/.
+# The two levels go side by side: each level's sign-off, checks and views start once its GDS is written. The two
+# flows route one after the other (flow/flow.mk). Each sign-off run keeps its log under build/.
 signoff:
-	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco1
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory eco2-lef-pins || status=1; \
+	exit $$status
 
 signoff-base: flow-gds
 	status=0; \
@@ -81,11 +83,12 @@ signoff-base: flow-gds
 	$(MAKE) --no-print-directory -k checks flow-check views views-compare views-stack || status=1; \
 	exit $$status
 
-signoff-eco1: eco1
+# ECO 2's frozen check reads release 1.0's placed database.
+signoff-eco2: eco2 $(FLOW_WORK)/keys/base/place.done
 	status=0; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_eco1.log 2>&1 || status=1; \
-	cat build/signoff_eco1.log; \
-	$(MAKE) --no-print-directory -k eco1-checks eco1-views || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_eco2.log 2>&1 || status=1; \
+	cat build/signoff_eco2.log; \
+	$(MAKE) --no-print-directory -k eco2-checks eco2-views || status=1; \
 	exit $$status
 
 # runs/layout.png: the latest database of FLOW_VARIANT, instances coloured by unit (generated; committed with

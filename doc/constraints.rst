@@ -7,7 +7,8 @@ both source ``constraints/common.sdc``, which holds the clocks, uncertainty,
 derates, port budgets and every path exception. Sign-off reads each mode at
 SS, TT and FF on the routed database with extracted parasitics. The clock and
 port figures are derived in :doc:`specification`. This page lists the
-exceptions, the endpoints that each one covers and the reason it is true.
+exceptions, the endpoints that each one covers and the reason it is true, and
+the derates of the SRAM.
 
 Sign-off counts 12 exceptions. Eight are the path exceptions of
 ``common.sdc``, which apply in both modes, and four are the
@@ -78,7 +79,8 @@ place and the false paths not yet applied. Every count agreed with the audit.
 
 The bounds are one period of the capturing clock, so 941 ps or 1.876 ns in
 ``func`` and 10 ns in ``shift``. In ``shift`` the endpoints of the crossing
-exceptions are all among those of the reset exceptions.
+exceptions are all among those of the reset exceptions. The line numbers are
+those of release 1.0's ``common.sdc``.
 
 Reset ports
 -----------
@@ -192,7 +194,7 @@ capturing clock. These are paths between two clocks, not inside one.
      - 6
      - ``u_regs.last_iterations[*]`` (5) and ``u_regs.last_converged``,
        loaded from ``u_sequencer``
-     - qualified by the done event
+     - qualified by the recovered request
    * - ``clk_core`` to ``clk_fab``
      - 6
      - ``u_regs.level_sync.first_stage[2:0]`` (ARMED, BUSY and the core's
@@ -200,16 +202,16 @@ capturing clock. These are paths between two clocks, not inside one.
      - two-flop synchronizer
 
 A synchronizer's first stage may go metastable and its second stage resolves
-it, so hold has no meaning there. The qualified data are stable whenever
-they are captured. The configuration registers can be written only while ARM
-is clear, the core has reported ARM clear and the core is idle, and the core
-copies them only after its synchronized ARM is set, at least two
-``clk_core`` cycles after ARM was written. The event data are loaded in the
-core before the event's request rises and held until the next event, and
-``clk_fab`` takes them when the synchronized request arrives, two
-``clk_fab`` cycles or more later. A bound of one capture period keeps every
-bit within one cycle of the others, which is shorter than the two-stage delay
-of the qualifying signal.
+it, so hold has no meaning there. The qualified data are stable whenever they
+are captured. The configuration registers can be written only while ARM is
+clear, the core has reported ARM clear and the core is idle, and the core
+copies them only after its synchronized ARM is set, at least two ``clk_core``
+cycles after ARM was written. The core holds the data of ``LAST_RESULT``
+across the recovered request as the specification's Configuration crossing
+describes, and ``clk_fab`` takes it when the synchronized request arrives, two
+``clk_fab`` cycles or more after the request rises. A bound of one capture
+period keeps every bit within one cycle of the others, which is shorter than
+the two-stage delay of the qualifying signal.
 
 The sign-off crossings check lists all 215 of these crossings under its
 entries ``synchroniser/u_config.arm_sync.second_stage`` (11),
@@ -219,6 +221,20 @@ stability of the qualified data is exercised by the bench runs
 ``arm_config`` (configuration writes refused while ARM is set, while the
 core is busy and right after ARM is cleared) and ``ahb``, and by the check
 of ``LAST_RESULT`` after every tile in every run.
+
+SRAM derates
+------------
+
+Every cell and net delay is derated by 5% (0.95 early, 1.05 late). The SRAM
+has only a typical Liberty view, so ``common.sdc`` gives
+``fakeram_256x128`` twice that on its delays, with ``set_timing_derate
+-early 0.90`` and ``-late 1.10 -cell_delay``. OpenSTA applies
+``-cell_delay`` to delay arcs only, so the constraints also set
+``set_timing_derate -early 1.10 -cell_check`` and ``-late 1.10
+-cell_check`` on the same cells. The setup and hold times of the SRAM pins
+are then 10% larger at every corner (55 ps hold instead of 50 ps). Release
+1.0 has the delay derate only, and its SRAM checks stay at their typical
+values.
 
 Mode settings
 -------------

@@ -9,7 +9,10 @@ behaviour are in :doc:`interface`, the sizes behind the figures are in
 :doc:`views`. Figures come from the release run (commit ``741f660``,
 ``runs/11_release.rst``), except the pin and chain tables, which were read
 on ``ct15``. The two runs share their floorplan, placement and scan chains,
-since the release run rebuilt them from the same files.
+since the release run rebuilt them from the same files. The delivered design,
+release 1.0.1 (ECO 2), keeps release 1.0's outline, pins and supply straps
+and is laid out again inside them, so the figures on this page are those of
+release 1.0.
 
 The column of four
 ------------------
@@ -70,8 +73,8 @@ Clocks and resets
 -----------------
 
 ``clk_core`` and ``clk_fab`` enter each instance on the west edge, on M6 at
-y = 116.94 um and on M4 at y = 133.55 um. They are asynchronous to each other
-and may start in any order. Between neighbouring instances the crossings
+y = 116.94 um and on M4 at y = 133.55 um. They are asynchronous to each
+other. Between neighbouring instances the crossings
 are timed with the models and with both clock pins at the same time
 (``make views-stack``). The clock skew that the SoC tree may leave between
 the clock pins of two neighbouring instances is bounded by the worst slack
@@ -103,6 +106,16 @@ Both resets are asynchronous and sampled by three flip-flops of their own
 domain, so each reset must be held low for at least four cycles of its
 running clock. Either domain of any instance can be reset alone, with the
 effects that :doc:`interface` lists.
+
+The clocks may start in any order, but a domain is reset only while its
+clock runs. Hold ``rst_core_n`` low until ``clk_fab`` runs and ``rst_fab_n``
+has been low for four ``clk_fab`` cycles, and configure the block only once
+both clocks run and both resets have acted. A core that leaves reset before
+the register block has been reset takes ARM and the configuration from
+flip-flops that were never reset, so it can arm itself, load another
+instance's tile, send a result and raise ``irq``. In the other order
+``STATUS`` shows the core's power-up flags and configuration writes can be
+refused.
 
 AHB-Lite and interrupt
 ----------------------

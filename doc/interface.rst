@@ -7,6 +7,12 @@ the outcome wherever two requests can meet on one register, bank or bus.
 A testbench written from this page and the reference model in ``model/``
 should be able to check the block without reading the RTL.
 
+The delivered design is release 1.0.1, which is release 1.0 with the repairs
+of ECO 2. Where release 1.0 behaves differently, the text says so in place.
+Release 1.1 (ECO 1) changes only how ``DROPPED`` counts. It is deferred and
+not delivered, and its behaviour is kept beside release 1.0's under
+``TILE_COUNT``.
+
 Ports
 -----
 
@@ -211,13 +217,23 @@ Resets
 ------
 
 Each reset port is sampled by a synchronizer of three plain flip-flops in its
-own clock domain, and only the synchronizer's output acts on the logic. Both
-the assertion and the release therefore take effect on the third rising edge
-of the domain's clock after the port changes. A reset pulse must be at least
-four cycles of its domain's clock long, with the clock running.
+own clock domain, and only the synchronizer's output, the internal reset, acts
+on the logic. The internal reset changes on the third rising edge of the
+domain's clock after the port changes, on assertion and on release.
+``ahb_hreadyout`` follows it at once. Every register, including those that
+drive ``result_tvalid`` and ``irq``, follows it on the next edge, and so takes
+its reset value on the fourth edge after the port falls. ``result_tvalid`` can
+therefore still be high, and a beat can be taken, in the first cycle of the
+internal reset. A reset pulse must be at least four cycles of its domain's
+clock long, with the clock running.
 
-While the internal reset of a domain is asserted, every port of that domain
-refuses transfers:
+The second cycle of an ERROR response is the one exception for
+``ahb_hreadyout``. When the first cycle of the internal ``clk_fab`` reset is
+that cycle, ``ahb_hreadyout`` is high in it and the response ends as ERROR
+(see `Transfers during reset`_).
+
+From the second cycle of a domain's internal reset until its release, every
+port of that domain refuses transfers:
 
 * ``clk_core`` in reset: ``result_tvalid`` is low, broadcast beats are
   ignored by the loader, the recovery in progress is abandoned, ``irq`` is
@@ -234,7 +250,15 @@ A reset of one domain alone has these effects on the other:
 * ``rst_core_n`` alone: ``STATUS.ARMED`` and ``STATUS.BUSY`` read 0 a few
   ``clk_fab`` cycles later. ``CTRL.ARM`` keeps its value, and if it is still
   set the core takes a new configuration copy once it leaves reset. No
-  interrupt cause is set by the reset itself.
+  interrupt cause is set by the reset itself. The reset drops an event that
+  the register block has not yet caught. A result whose last beat is accepted
+  within two ``clk_core`` cycles before the internal reset is asserted can be
+  missing from ``DONE`` and ``TILE_DONE``, and a recovery that ends just
+  before the reset can leave ``LAST_RESULT`` and ``NOT_CONVERGED`` as they
+  were. Release 1.0 clears the core's iteration count and convergence flag
+  with the reset, so a recovery that ends just before it can instead load
+  ``LAST_RESULT`` with 0x000 and set ``NOT_CONVERGED`` although no tile
+  failed.
 * ``rst_fab_n`` alone: the core sees ``ARM`` fall and clears ``ARMED``, so the
   loader stops taking beats. Until it does, two or three ``clk_core`` cycles
   into the reset, it can still take a configuration copy, which may mix old
@@ -305,12 +329,51 @@ The result stream owns the row-state banks until beat 255 is accepted, so the
 next tile's recovery starts only after that. A tile loaded in the meantime
 waits, and the broadcast of further tiles is dropped as above.
 
+Latencies
+---------
+
+The first result beat of a tile follows the loading of the tile's last beat,
+or the end of the previous result if the tile has to wait for it, by the
+number of ``clk_core`` cycles below. Each event of the core reaches the
+registers within a bound. ``N`` is the number of iterations run
+(``ITERATIONS`` in ``LAST_RESULT``). The loader takes a beat one cycle after
+it appears at ``image_in_*`` (see `Pass-through buses`_).
+
+.. list-table:: Latencies in ``clk_core`` cycles
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Event
+     - Counted from
+     - LANES = 8
+     - LANES = 4
+   * - first result beat (``result_tvalid`` rises), previous result
+       already finished
+     - the loader takes the tile's last beat
+     - 34 + 512 N
+     - 33 + 1,024 N
+   * - first result beat of a tile that waited for the previous result
+     - the previous result's last beat is accepted
+     - 33 + 512 N
+     - 32 + 1,024 N
+   * - ``DONE`` counts the result, ``TILE_DONE`` set
+     - the result's last beat is accepted
+     - 24 at most
+     - 24 at most
+   * - ``LAST_RESULT`` updated, ``NOT_CONVERGED`` set
+     - recovery of the tile ends, which is before its first result beat
+     - 24 at most
+     - 24 at most
+
+The delay of a drop is given with ``DROPPED`` under ``TILE_COUNT``.
+
 Register map
 ------------
 
 The register block is an AHB-Lite slave on ``clk_fab`` with a 4 KiB window.
 Only ``ahb_haddr[11:2]`` selects a register. Addresses that are not listed
-read as zero and ignore writes, with an OKAY response.
+read as zero, and writes to them or to the read-only registers are ignored,
+with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +459,12 @@ Configuration registers (``CONFIG``, ``ITI_LO``, ``ITI_HI``)
    after which the returned value can read 0 before the core has seen ARM
    rise. Any other write to these registers is refused: the
    register keeps its value and the transfer ends with a two-cycle ERROR
-   response. Reads are always allowed. A tile in progress always keeps the
-   copy it started with. ``LIMIT_M1`` is the iteration limit minus one, so the
+   response. A configuration write is accepted or refused by ``CONFIG_OPEN``
+   as it stands in the write's data phase. For example, after a write that
+   clears an ARM that has been set for a long time, the first configuration
+   write that can be accepted ends three ``clk_fab`` cycles after it. Reads
+   are always allowed. A tile in progress always keeps the copy it started
+   with. ``LIMIT_M1`` is the iteration limit minus one, so the
    reset value 15 allows 16 iterations. ``TAG`` is compared with
    ``image_in_tag``. ``T_t[x]`` is a signed 8-bit offset (two's complement,
    -128 to 127).
@@ -423,15 +490,16 @@ Configuration registers (``CONFIG``, ``ITI_LO``, ``ITI_HI``)
    dropped tiles. Both wrap at 65,536 and are cleared only by the
    ``clk_fab`` reset. Each event crosses to ``clk_fab`` by a request and
    acknowledge handshake that takes up to 14 ``clk_core`` cycles. Results are
-   always at least 256 cycles apart, so ``DONE`` counts every one. The two
-   releases differ in ``DROPPED``:
+   always at least 256 cycles apart, so ``DONE`` counts every one unless a
+   core reset drops its event (see `Resets`_). Release 1.1 differs from the
+   delivered design in ``DROPPED``:
 
    .. list-table::
       :header-rows: 1
       :widths: 22 39 39
 
       * - Case
-        - Release 1.0
+        - Releases 1.0 and 1.0.1
         - Release 1.1
       * - drops closer together than one handshake (one-beat tiles back to
           back, say)
@@ -464,7 +532,8 @@ AHB-Lite transfers
   performed. A write updates only the byte lanes that ``HSIZE`` and
   ``HADDR[1:0]`` select. A read always returns the whole word, and has no
   side effect.
-* ``HSIZE`` above word gets a two-cycle ERROR response and changes nothing.
+* ``HSIZE`` above word gets a two-cycle ERROR response (AMBA 3 AHB-Lite
+  Protocol Specification, section 5.1.3) and changes nothing.
 * A write that is accepted takes effect at the end of its data phase.
   A read in the data phase directly after a write to the same register
   returns the new value.
@@ -480,9 +549,19 @@ The address phase is captured in flip-flops without reset, so a transfer
 whose address phase falls in reset, or in the first cycle after it, is not
 lost. ``ahb_hreadyout`` is low while the internal ``clk_fab`` reset is
 asserted. A transfer in its data phase therefore waits until the reset ends
-and is then performed as it would have been without the reset: a write to
-``CTRL`` that was issued during reset sets ARM once the reset is released.
+and is then performed on the registers as they stand after the reset. A
+write to ``CTRL`` that was issued during reset sets ARM once the reset is
+released, a read of ``IRQ_ENABLE`` returns 0, and a configuration write
+issued while ARM was set is accepted, because the reset has cleared ARM.
 The master sees wait states, never an OKAY for a write that was not done.
+
+An ERROR response whose second cycle is the first cycle of the internal reset
+ends there as usual (see `Resets`_). The transfer changes nothing, and the
+next transfer, whose address phase is taken on that edge, waits in the reset.
+In release 1.0 that cycle is an OKAY wait state (``ahb_hresp`` and
+``ahb_hreadyout`` low), and the held transfer is decided again after the
+reset, so an ``HSIZE`` error gets a second full ERROR response and a refused
+configuration write made while ARM was set is accepted.
 
 Where requests meet
 -------------------

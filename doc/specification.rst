@@ -16,15 +16,18 @@ The SoC stacks four instances in a column, two per actuator, so the macro is
 built once and arrayed. Ports, registers and transfer rules are in
 :doc:`interface`. This page covers the algorithm, the memories, the pipeline,
 the clocks and resets, and the floorplan, with the main sizes and margins
-derived.
+derived. It describes release 1.0.1, the delivered design. The releases are
+listed under `Changes after release 1.0`_.
 
 Algorithm
 ---------
 
 Soft values are 8-bit two's complement, and every stored value saturates at
--127 and +127. A word holds 16 consecutive positions of one track: position
-``p`` is byte ``k = p mod 16`` of word ``a = p / 16``. Sixteen words form a
-stripe, so ``a = 16s + w`` with stripe ``s`` and word ``w`` in the stripe.
+-127 and +127. A channel value of -128 is stored as it arrives and first
+clamped in ``L' = sat(L + T_t[x])`` (step 1 below). A word holds 16
+consecutive positions of one track: position ``p`` is byte ``k = p mod 16`` of
+word ``a = p / 16``. Sixteen words form a stripe, so ``a = 16s + w`` with
+stripe ``s`` and word ``w`` in the stripe.
 
 * Column check ``p`` joins the four tracks at position ``p``.
 * Row check ``(t, s, k)`` joins positions ``256s + 16w + k`` of track ``t``
@@ -132,11 +135,15 @@ Memories
 
 The ten memories are ``fakeram_256x128`` macros of the ASAP7 platform, each
 behind the wrapper ``tgr_sram``. Each is single port, 256 words of 128 bits,
-16.72 um wide and 84 um high, with all of its pins on one long edge on M4.
-The macro has only a typical Liberty view (218 ps clock to data, 50 ps setup
-and hold), so every SRAM timing figure in this project is an estimate and
-carries a 10% derate. The platform's Verilog model ORs a write into the old
-word, so the project uses its own model, ``tb/fakeram_256x128.v``.
+16.72 um wide and 84 um high, with all of its pins on one long edge on M4. The
+macro has only a typical Liberty view (218 ps clock to data, 50 ps setup and
+hold), so every SRAM timing figure in this project is an estimate. The
+constraints derate the SRAM by 10%, twice the on-chip variation of the other
+cells, on its delays and on its setup and hold checks, so the checks are 55 ps
+at every corner (see :doc:`constraints`). Release 1.0 derates the delays only
+and leaves the checks at their typical values. The platform's Verilog model
+ORs a write into the old word, so the project uses its own model,
+``tb/fakeram_256x128.v``.
 
 .. list-table:: Banks
    :header-rows: 1
@@ -365,6 +372,7 @@ Clocks, resets and modes
      - 10 ns
      - register block, DRAM write stage
 
+Functional operation needs both clocks at their functional periods above.
 The clocks are asynchronous. Setup uncertainty is 28 ps on ``clk_core`` and
 56 ps on ``clk_fab``, and hold uncertainty is 8 ps on both, in both modes.
 The modes are ``func`` and ``shift``. The corners are ASAP7 SS (0.63 V,
@@ -421,18 +429,20 @@ started with whatever happens to ARM or to ``clk_fab``. The copy also
 restarts the loader's beat count, so a tile that was under way when the tag
 changed ends short and is dropped.
 
-Status and events cross back through ``tgr_sync``. Levels (ARMED, BUSY and
-the core's view of ARM) are synchronized directly. Each event (recovery
-ended, result sent, and in release 1.0 tile dropped) raises a request in ``tgr_event_port`` that
-stays high until the register block's acknowledge returns, and the register
-block counts rising edges only. A core reset drops a request without
-creating an event, which a toggle would not allow. The data that goes with
-an event is held stable in the core from before the request until the next
-event.
-Interrupt causes and enables are ``clk_fab`` registers outside the
-configuration. The ``irq`` output flop is clocked by ``clk_core`` through
-``tgr_sync`` from the register block's level, so a reset of either domain
-clears it.
+Status and events cross back through ``tgr_sync``. Levels (ARMED, BUSY and the
+core's view of ARM) are synchronized directly. Each event (recovery ended,
+result sent and, outside release 1.1, tile dropped) raises a request in
+``tgr_event_port`` that stays high until the register block's acknowledge
+returns, and the register block counts rising edges only. A core reset drops a
+request without creating an event, which a toggle would not allow. The
+recovered request qualifies the data of ``LAST_RESULT``, the sequencer's
+``last_iterations`` and ``last_converged``. These have no reset and load only
+when recovery stops, so they are held from before the recovered request rises
+until the next recovery stops, and a core reset that begins before the
+register block has taken them leaves them as they are. Interrupt causes and
+enables are ``clk_fab`` registers outside the configuration. The ``irq``
+output flop is clocked by ``clk_core`` through ``tgr_sync`` from the register
+block's level, so a reset of either domain clears it.
 
 Drop count crossing (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,21 +469,21 @@ register block still ignores request edges during reset and in the three
 cycles after it.
 
 We size ``count`` from the longest handshake. A drop handshake runs from one
-rising request to the next, through four synchronizer crossings. Each takes
-at most two cycles of the receiving clock plus d, the launching flop's delay
-with the wire and the setup time (a first stage that goes metastable and
-resolves to the old value behaves like one that just missed the change, so
-the next edge takes the new value). Each side also takes one ``clk_core``
-cycle to change the request. That is at most 4 x 1.876 + 6 x 0.941 + 4d =
-13.15 ns + 4d, or 14 whole ``clk_core`` cycles for d up to 0.2 ns. So one
-request carries at most 14 drops, and ``pending`` reaches at most 13. The
-loader drops at most one tile a cycle (one-beat tiles back to back). The
-assertion in ``tgr_drop_port`` fails if ``pending`` ever reaches 14. We
-give ``count`` and ``pending`` 5 bits rather than 4, so that a ``clk_fab``
-down to 170 MHz still fits. A drop reaches ``DROPPED`` at most 14 cycles
-later in the next request, and the register block adds it up to three
-``clk_fab`` cycles after that request rises. Counted from the beat that
-causes it, a drop is in ``DROPPED`` within 24 ``clk_core`` cycles.
+rising request to the next, through four synchronizer crossings. Each takes at
+most two cycles of the receiving clock plus d, the launching flop's delay with
+the wire and the setup time (a first stage that goes metastable and resolves
+to the old value behaves like one that just missed the change, so the next
+edge takes the new value). Each side also takes one ``clk_core`` cycle to
+change the request. That is at most 4 x 1.876 + 6 x 0.941 + 4d = 13.15 ns +
+4d, or 14 whole ``clk_core`` cycles for d up to 0.2 ns. So one request carries
+at most 14 drops, and ``pending`` reaches at most 13. The loader drops at most
+one tile a cycle (one-beat tiles back to back). The assertion in
+``tgr_drop_port`` fails if ``pending`` ever reaches 14. We give ``count`` and
+``pending`` 5 bits rather than 4, and the fifth bit is margin. A drop reaches
+``DROPPED`` at most 14 cycles later in the next request, and the register
+block adds it up to three ``clk_fab`` cycles after that request rises. Counted
+from the beat that causes it, a drop is in ``DROPPED`` within 24 ``clk_core``
+cycles.
 
 The register block samples ``count`` at most three ``clk_fab`` cycles plus d
 (5.8 ns) after the request rises. Without a reset, the next load comes at
@@ -797,50 +807,45 @@ Changes after release 1.0
 
 Release 1.0 is frozen as a whole: ``rtl/``, ``tb/``, ``constraints/``,
 ``design.json`` and the flow scripts stay as released, so that ``make``
-rebuilds its routed database exactly. A later change is an ECO on that
-database, with its own level in sign-off.
+rebuilds its routed database exactly. A later change is a patch in ``eco/``
+that ``make`` applies to a copy under ``build/``, and each has its own level
+in sign-off with the limits of release 1.0.
 
-ECO 1 (release 1.1) is the drop count crossing above. Its RTL and bench
-change is ``eco/eco1.patch``, which ``make`` applies to a copy in
-``build/eco1/src``. The ECO itself (``make eco1``, flow variant ``eco1``)
-works on the routed release database in these steps:
+ECO 2 (release 1.0.1) is the delivered design. ``eco/eco2.patch`` holds three
+repairs to release 1.0 and a twelfth bench run that tests the first two:
 
-#. The patched RTL is synthesized with the release settings. Every register
-   input, clock-gate enable, SRAM input and output port of the two
-   syntheses is compared by simulating both cones with the same random
-   words on their inputs, since ABC restructures logic far from a change.
-   Only the registers of the patch may differ (``eco/eco1_cones.py``).
-#. The changed registers' cones and the new registers are built in a copy
-   of the database by name, and gates left without loads are removed.
-#. A removed flop's chain neighbours are joined straight, and each new flop
-   takes the clock leaf of the nearest flop on the same clock and clock
-   gate and goes into a chain of its own clock next to it. The synchronizer
-   stages go in together, first stage ahead. The ECO writes the chain list
-   that the scan check reads.
-#. Only the new cells are placed, near the pins they connect, with every
-   start cell locked. Hold, slew and setup are repaired on the new and
-   touched nets, and a start cell may change only its threshold voltage.
-   The release's fill goes back under its own names wherever no new cell
-   stands.
-#. Nets whose pins changed lose their wires and get new global routes.
-   The detailed router then routes them, and every net with a wire within
-   0.5 um of a new cell on M1 to M3, since a new cell stands where the
-   release had fill, under other nets' wires. All other nets are held: for
-   the length of the route each is made special, with its wire detached
-   and its shapes standing as fixed special wiring, and afterwards it gets
-   its own wire back, so its wires stay the release's. The route must end
-   with no violation (``eco/eco1_route.tcl``).
-#. New fill goes only into the gaps beside the new cells
-   (``eco/eco1_fill.tcl``). The release's threshold-swap round
-   (``flow/eco.tcl``) then runs on the extracted ECO database for every
-   endpoint, since the router moved neighbouring wires. Finishing and GDS
-   follow as in the release flow.
+* The second cycle of an ERROR response is driven even in the first cycle of
+  a ``clk_fab`` reset, so a response that has begun ends as ERROR
+  (``tgr_regs``).
+* The sequencer's ``last_iterations`` and ``last_converged`` have no reset
+  and load only when recovery stops (see `Configuration crossing`_).
+* The SRAM's setup and hold checks carry the 10% derate as well as its
+  delays (see `Memories`_).
 
-The ECO level ``balalaika_tgr_eco1`` has the same limits as release 1.0.
-Its ``[frozen]`` table keeps the release's ports, pins and their order,
-outline, placement and clock tree, and the M8 and M9 supply layers with
-their vias, except for the cells that the patch removes and adds. Its goals
-bound the cells added and removed, the start cells moved (none) and the
-nets rerouted.
-``runs/12_eco1.rst`` derives each bound from a trial of the whole ECO on a
-scratch copy of the release database (``make eco1-trial``).
+:doc:`interface` gives the behaviour of release 1.0 where it differs.
+``make eco2`` (flow variant ``eco2``) applies the patch to a copy of the
+sources, the constraints and the flow's SDC in ``build/eco2/src`` and lays the
+design out again from synthesis with the unchanged release flow, using the
+same floorplan, pin, power grid, clock tree and repair scripts. It is not a
+database ECO because the hold repair has to see the derated checks. The
+worst FF hold of release 1.0, +3.9 ps from ``u_port_ch0.write_held`` to
+``we_in`` of ``u_sram_ch0.u_macro``, is such a check and would be about
+-1.1 ps with the derate. The level ``balalaika_tgr_eco2`` has the limits of
+release 1.0. Its ``[frozen]`` table keeps the ports, pins and their order,
+the outline, and the M8 and M9 supply layers with their vias from release
+1.0's placed database (``3_place.odb``), since these are final after
+placement. The placement, clock tree and wiring are the new run's own.
+``make signoff`` builds and signs off release 1.0 and ECO 2 side by side.
+
+ECO 1 (release 1.1) counts every drop through the carried count of `Drop
+count crossing (release 1.1)`_, with its RTL and bench change in
+``eco/eco1.patch``. It is a database ECO on the routed release 1.0
+database: synthesis of the patched RTL with a cone comparison against the
+release synthesis, the edit of the changed cones with their scan chain
+repair, placement and repair of the new cells only, a route of the changed
+and neighbouring nets that holds the wiring of all others, fill beside the
+new cells, the release's threshold-swap round, and finishing and GDS. Its
+sign-off failed on corner spacings between rerouted and held wires, so
+release 1.1 is deferred and not delivered. ``make`` no longer builds it. Its
+scripts (``eco/eco1*.tcl``, ``eco/eco1*.py``, ``eco/eco1.mk``) run at commit
+``5e74913``, where ``make eco1`` builds the level ``balalaika_tgr_eco1``.

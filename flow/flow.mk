@@ -10,11 +10,18 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/balalaika_tgr/$(FLOW_VARIANT)
 # gates are the ones tgr_clock_gate instantiates.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ* SDFL* ICG*
 
+# Sources: the frozen rtl/ and constraints, or a patched copy of them under FLOW_SRC (a folder ending in /, as
+# eco/apply.sh writes it), whose flow SDC reads the copy's constraints
+FLOW_SRC ?=
+FLOW_RTL = $(sort $(wildcard $(FLOW_SRC)rtl/*.v))
+FLOW_SDC = $(FLOW_SRC)flow/flow.sdc
+
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(if $(FLOW_SRC),VERILOG_FILES="$(abspath $(FLOW_RTL))" SDC_FILE=$(abspath $(FLOW_SDC)))
 
 # Stages rerun when the content of their inputs changes, never on file dates: each stage has a key made of the
 # previous stage's key, its own files and the flow's command-line settings (scripts/stage_key.sh), and runs only
@@ -27,7 +34,10 @@ STAGE_CORES = $(or $(STAGE_CORES_$1),8)
 STAGE_CORES_route = 14
 STAGE_CORES_eco = 14
 
-STAGE_INPUTS_synth = $(sort $(wildcard rtl/*.v)) flow/config.mk flow/flow.sdc constraints/common.sdc
+# Detailed routing peaks at about 36 GB, so two variants route one after the other.
+STAGE_LOCK_route = mkdir -p $(FLOW_WORK) && flock $(FLOW_WORK)/.route_lock
+
+STAGE_INPUTS_synth = $(FLOW_RTL) flow/config.mk $(FLOW_SDC) $(FLOW_SRC)constraints/common.sdc
 STAGE_INPUTS_floorplan = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl
 STAGE_INPUTS_place = flow/place.mk flow/scan_stitch.tcl
@@ -53,7 +63,7 @@ $$(FLOW_KEYS)/$1.key: $(if $2,$$(FLOW_KEYS)/$2.key) flow-force
 	  $$(STAGE_INPUTS_$1)
 
 $$(FLOW_KEYS)/$1.done: $$(FLOW_KEYS)/$1.key $(if $2,$$(FLOW_KEYS)/$2.done)
-	$$(FLOW_MAKE) -j1 NUM_CORES=$$(call STAGE_CORES,$1) $$(STAGE_TARGETS_$1)
+	$$(STAGE_LOCK_$1) $$(FLOW_MAKE) -j1 NUM_CORES=$$(call STAGE_CORES,$1) $$(STAGE_TARGETS_$1)
 	touch $$@
 
 .PHONY: flow-$1

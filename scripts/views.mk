@@ -16,6 +16,8 @@ VIEWS_CORNERS ?= SS TT FF
 VIEWS_STACK_CORNERS ?= SS FF
 VIEWS_MODES ?= func shift
 VIEWS_LOGS = $(VIEWS_COMPARE)/logs
+# Constraints of the views: the frozen ones, or a patched copy
+VIEWS_CONSTRAINTS ?= constraints
 
 # Routed database when there is one, else the clock tree database with placement parasitics
 VIEWS_DB ?= $(firstword $(wildcard $(VIEWS_RESULTS)/6_final.odb) $(VIEWS_RESULTS)/4_cts.odb)
@@ -72,12 +74,12 @@ $(VIEWS_OUT)/source.txt: views-source
 	  > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(VIEWS_DIR)/sdc/common.sdc: constraints/common.sdc
+$(VIEWS_DIR)/sdc/common.sdc: $(VIEWS_CONSTRAINTS)/common.sdc
 	mkdir -p $(@D)
 	grep -q '^set_driving_cell' $< || { echo "VIEWS FAIL: no set_driving_cell in $<"; exit 1; }
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/sdc/func.sdc: constraints/func.sdc $(VIEWS_DIR)/sdc/common.sdc
+$(VIEWS_DIR)/sdc/func.sdc: $(VIEWS_CONSTRAINTS)/func.sdc $(VIEWS_DIR)/sdc/common.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -122,12 +124,12 @@ $(VIEWS_OUT)/balalaika_tgr.gds: $(VIEWS_INPUTS) $(VIEWS_GDS_SOURCE)
 views_mode = $(word 1,$(subst _, ,$(1)))
 views_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS_OUT)/balalaika_tgr_%.sdc $(VIEWS_COMPARE)/figures/signoff_%.txt: $(VIEWS_INPUTS) constraints/common.sdc \
-  constraints/func.sdc constraints/shift.sdc scripts/views/block.tcl scripts/views/figures.tcl scripts/views/sdc.tcl
+$(VIEWS_OUT)/balalaika_tgr_%.sdc $(VIEWS_COMPARE)/figures/signoff_%.txt: $(VIEWS_INPUTS) $(VIEWS_CONSTRAINTS)/common.sdc \
+  $(VIEWS_CONSTRAINTS)/func.sdc $(VIEWS_CONSTRAINTS)/shift.sdc scripts/views/block.tcl scripts/views/figures.tcl scripts/views/sdc.tcl
 	@test -n "$(VIEWS_SPEF)" || { echo "VIEWS FAIL: hand-off constraints need the routed block's SPEF"; exit 1; }
 	mkdir -p $(@D) $(VIEWS_COMPARE)/figures
 	$(call views_session,sdc_$*,VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$(call views_corner,$*) \
-	  VIEWS_MODE_SDC=constraints/$(call views_mode,$*).sdc VIEWS_SPEF=$(VIEWS_SPEF) \
+	  VIEWS_MODE_SDC=$(VIEWS_CONSTRAINTS)/$(call views_mode,$*).sdc VIEWS_SPEF=$(VIEWS_SPEF) \
 	  VIEWS_HANDOFF_SDC=$(VIEWS_OUT)/balalaika_tgr_$*.sdc.new VIEWS_FIGURES=$(VIEWS_COMPARE)/figures/signoff_$*.txt \
 	  $(VIEWS_OPENROAD) scripts/views/sdc.tcl,^VIEWS: wrote)
 	mv $(VIEWS_OUT)/balalaika_tgr_$*.sdc.new $(VIEWS_OUT)/balalaika_tgr_$*.sdc
