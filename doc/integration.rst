@@ -124,7 +124,8 @@ The AHB-Lite port is a plain slave. ``ahb_hready`` must come from the
 interconnect's ready multiplexer, with a default slave that returns ready
 while no transfer is pending. It must not be tied to this block's own
 ``ahb_hreadyout``: the address phase is captured in flip-flops without reset
-whenever ``ahb_hready`` is high, and ``ahb_hreadyout`` is low during reset,
+whenever ``ahb_hready`` is high, and ``ahb_hreadyout`` is low during reset
+(apart from the second cycle of an ERROR response, see :doc:`interface`),
 so a direct tie would never load them and would leave the slave's state
 unknown after power-up.
 

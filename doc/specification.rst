@@ -835,6 +835,10 @@ release 1.0. Its ``[frozen]`` table keeps the ports, pins and their order,
 the outline, and the M8 and M9 supply layers with their vias from release
 1.0's placed database (``3_place.odb``), since these are final after
 placement. The placement, clock tree and wiring are the new run's own.
+The new tree reached the latest ``clk_core`` sinks at 353.5 ps, over the
+350 ps target, so one step is added after the release flow's
+threshold-swap round: ``eco/eco2_clock.tcl`` moves the clock gate nearest
+each sink above 347 ps to SLVT, which changes no wire.
 ``make signoff`` builds and signs off release 1.0 and ECO 2 side by side.
 
 ECO 1 (release 1.1) counts every drop through the carried count of `Drop

@@ -9,7 +9,11 @@ ECO2_VARIANT = eco2
 ECO2_SRC = build/eco2/src
 ECO2_PATCHES = eco/eco2.patch
 ECO2_RESULTS = $(FLOW_WORK)/results/asap7/balalaika_tgr/$(ECO2_VARIANT)
-ECO2_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO2_VARIANT) FLOW_SRC=$(ECO2_SRC)/
+# The routed database of this run had clk_core sinks at 353.5 ps, so the clock cells nearest the latest sinks
+# go to SLVT after the threshold-swap round, until every sink is 3 ps below the 350 ps target
+# (eco/eco2_clock.tcl, runs/13_eco2.rst).
+ECO2_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO2_VARIANT) FLOW_SRC=$(ECO2_SRC)/ \
+  FLOW_ECO_SCRIPTS=eco/eco2_clock.tcl FLOW_ECO_SETTINGS=TGR_CLOCK_TARGET_PS=347
 
 .PHONY: eco2 eco2-src eco2-synth
 

@@ -43,7 +43,7 @@ STAGE_INPUTS_floorplan = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl
 STAGE_INPUTS_place = flow/place.mk flow/scan_stitch.tcl
 STAGE_INPUTS_cts = flow/cts.mk flow/cts.tcl flow/post_cts.tcl
 STAGE_INPUTS_route = flow/route.mk flow/post_grt.tcl
-STAGE_INPUTS_eco = flow/eco.tcl
+STAGE_INPUTS_eco = flow/eco.tcl $(FLOW_ECO_SCRIPTS)
 STAGE_INPUTS_finish = flow/final_report.tcl
 STAGE_INPUTS_gds =
 
@@ -54,16 +54,24 @@ STAGE_TARGETS_cts = do-cts
 STAGE_TARGETS_route = do-route
 # The ECO may swap cells to RVT, so it and the stages after it load that flavour too (flow/route.mk).
 STAGE_TARGETS_eco = run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco TGR_RVT=1
+# A variant may add scripts that run on the routed database after flow/eco.tcl, in the same stage (FLOW_ECO_SCRIPTS).
+FLOW_ECO_SCRIPTS ?=
+FLOW_ECO_SETTINGS ?=
+STAGE_SETTINGS_eco = $(if $(FLOW_ECO_SETTINGS), $(FLOW_ECO_SETTINGS))
+STAGE_EXTRA_eco = $(foreach script,$(FLOW_ECO_SCRIPTS),\
+  $(FLOW_MAKE) -j1 NUM_CORES=$(call STAGE_CORES,eco) run RUN_SCRIPT=$(abspath $(script)) \
+  RUN_LOG_NAME_STEM=5_5_$(basename $(notdir $(script))) TGR_RVT=1 $(FLOW_ECO_SETTINGS) &&) true
 STAGE_TARGETS_finish = do-finish TGR_RVT=1
 STAGE_TARGETS_gds = do-gds TGR_RVT=1
 
 define flow_stage
 $$(FLOW_KEYS)/$1.key: $(if $2,$$(FLOW_KEYS)/$2.key) flow-force
-	@scripts/stage_key.sh $$@ $(if $2,$$(FLOW_KEYS)/$2.key,-) "$$(FLOW_SETTINGS) NUM_CORES=$$(call STAGE_CORES,$1)" \
+	@scripts/stage_key.sh $$@ $(if $2,$$(FLOW_KEYS)/$2.key,-) "$$(FLOW_SETTINGS) NUM_CORES=$$(call STAGE_CORES,$1)$$(STAGE_SETTINGS_$1)" \
 	  $$(STAGE_INPUTS_$1)
 
 $$(FLOW_KEYS)/$1.done: $$(FLOW_KEYS)/$1.key $(if $2,$$(FLOW_KEYS)/$2.done)
 	$$(STAGE_LOCK_$1) $$(FLOW_MAKE) -j1 NUM_CORES=$$(call STAGE_CORES,$1) $$(STAGE_TARGETS_$1)
+	$$(STAGE_EXTRA_$1)
 	touch $$@
 
 .PHONY: flow-$1

@@ -38,8 +38,9 @@ lanes4:
 hold-buffers:
 	TGR_HOLD_DB=$(CLOCK_DB) $(CHECKS_OPENROAD) scripts/hold_buffers.tcl
 
+SLACK_LEVEL ?= balalaika_tgr
 slack-table:
-	$(PYTHON) scripts/slack_table.py build/signoff/balalaika_tgr
+	$(PYTHON) scripts/slack_table.py build/signoff/$(SLACK_LEVEL)
 
 # Routed slew at SS (sign-off's parasitics) against the global-route estimate, pin by pin
 SLEW_WORK = $(abspath build/slew_ratio/$(FLOW_VARIANT))

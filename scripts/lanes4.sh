@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # The design at LANES = 4: generic synthesis and the project testbench
 #
-#   scripts/lanes4.sh [--replace rtl/NAME.v=COPY]
+#   scripts/lanes4.sh [--design FILE] [--run NAME]... [--replace rtl/NAME.v=COPY]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-work=build/checks/lanes4
-runs=(cases limits workload)
+work=${LANES4_WORK:-build/checks/lanes4}
+design=design.json
+runs=()
 replacements=()
 
 fail() {
@@ -18,10 +19,13 @@ fail() {
 while [ $# -gt 0 ]; do
     case $1 in
         --replace) replacements+=("$2"); shift ;;
+        --design) design=$2; shift ;;
+        --run) runs+=("$2"); shift ;;
         *) fail "unknown argument $1" ;;
     esac
     shift
 done
+[ ${#runs[@]} -gt 0 ] || runs=(cases limits workload)
 
 for tool in yosys verilator python3 timeout; do
     command -v $tool >/dev/null || fail "$tool not found"
@@ -30,15 +34,15 @@ rm -rf $work
 mkdir -p $work
 
 # File lists from design.json. The simulation takes the copy of the top.
-python3 - $work "${replacements[@]}" > $work/files.sh <<'EOF' || fail "cannot read design.json"
+python3 - $work "$design" "${replacements[@]}" > $work/files.sh <<'EOF' || fail "cannot read $design"
 import json, os, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 rtl = design["files"]
 tops = [name for name in rtl if os.path.basename(name) == design["top"] + ".v"]
 if len(tops) != 1:
     sys.exit("no single %s.v in the file list" % design["top"])
 top_index = rtl.index(tops[0])
-for pair in sys.argv[2:]:
+for pair in sys.argv[3:]:
     original, copy = pair.split("=", 1)
     if original not in rtl:
         sys.exit("not in design.json: " + original)

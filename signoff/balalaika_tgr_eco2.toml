@@ -99,3 +99,16 @@ start = "build/flow/results/asap7/balalaika_tgr/base/3_place.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V7", "M9", "V8"]
 reason = "ECO 2 is laid out again from synthesis; the block's abstract, its outline and the supply grid that the top connects to stay as released"
+
+# ECO 2 targets: the repairs add no function, so the design is no larger than
+# release 1.0 (62,979 cells synthesized, 11,478.7 um2 of standard cells). The
+# SRAM checks' derate adds hold buffers at the SRAM inputs (10,075 at the
+# clock tree stage against the release's 8,693), and these must fit in the
+# area that release 1.0 used.
+[[goal]]
+figure = "synth_cells"
+max = 62979
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11478.7
