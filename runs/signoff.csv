@@ -27,3 +27,17 @@ balalaika_tgr_eco1,setup_slack_ns,0.01009
 balalaika_tgr_eco1,synth_cells,62574
 balalaika_tgr_eco1,timed_endpoints,56750
 balalaika_tgr_eco1,wire_length_um,830193
+balalaika_tgr_eco2,bench_iteration_cycles,512
+balalaika_tgr_eco2,cell_area_um2,11379.2
+balalaika_tgr_eco2,core_area_um2,43536.2
+balalaika_tgr_eco2,die_area_um2,44231.6
+balalaika_tgr_eco2,excepted_endpoints,5300
+balalaika_tgr_eco2,exceptions,12
+balalaika_tgr_eco2,hold_slack_ns,0.003335
+balalaika_tgr_eco2,max_delays_ns,12.817
+balalaika_tgr_eco2,period_ns,0.941
+balalaika_tgr_eco2,power_mw,123.707
+balalaika_tgr_eco2,setup_slack_ns,0.010836
+balalaika_tgr_eco2,synth_cells,61755
+balalaika_tgr_eco2,timed_endpoints,56396
+balalaika_tgr_eco2,wire_length_um,826307
