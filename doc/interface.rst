@@ -252,10 +252,10 @@ A reset of one domain alone has these effects on the other:
   set the core takes a new configuration copy once it leaves reset. No
   interrupt cause is set by the reset itself. The reset drops an event that
   the register block has not yet caught. A result whose last beat is accepted
-  within two ``clk_core`` cycles before the internal reset is asserted can be
-  missing from ``DONE`` and ``TILE_DONE``, and a recovery that ends just
-  before the reset can leave ``LAST_RESULT`` and ``NOT_CONVERGED`` as they
-  were. Release 1.0 clears the core's iteration count and convergence flag
+  on the second, third or fourth rising edge of ``clk_core`` after
+  ``rst_core_n`` falls can be missing from ``DONE`` and ``TILE_DONE``, and a
+  recovery that ends just before the reset can leave ``LAST_RESULT`` and
+  ``NOT_CONVERGED`` as they were. Release 1.0 clears the core's iteration count and convergence flag
   with the reset, so a recovery that ends just before it can instead load
   ``LAST_RESULT`` with 0x000 and set ``NOT_CONVERGED`` although no tile
   failed.
@@ -347,8 +347,8 @@ it appears at ``image_in_*`` (see `Pass-through buses`_).
      - Counted from
      - LANES = 8
      - LANES = 4
-   * - first result beat (``result_tvalid`` rises), previous result
-       already finished
+   * - first result beat (the first edge on which it can be accepted),
+       previous result already finished
      - the loader takes the tile's last beat
      - 34 + 512 N
      - 33 + 1,024 N
