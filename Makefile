@@ -68,7 +68,9 @@ include eco/checks.mk
 SIGNOFF_RECORD ?=
 
 # The two levels go side by side: each level's sign-off, checks and views start once its GDS is written. The two
-# flows route one after the other (flow/flow.mk). Each sign-off run keeps its log under build/.
+# flows route one after the other (flow/flow.mk). A sign-off run beside a detailed route exhausted the memory, so
+# each sign-off run waits for the same lock as the route stage. Each sign-off run keeps its log under build/.
+SIGNOFF_LOCK = mkdir -p $(FLOW_WORK) && flock $(FLOW_WORK)/.route_lock
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco2 || status=1; \
@@ -77,7 +79,7 @@ signoff:
 
 signoff-base: flow-gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=$(FLOW_VARIANT) $(SIGNOFF_RECORD) \
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=$(FLOW_VARIANT) $(SIGNOFF_RECORD) \
 	  > build/signoff_base.log 2>&1 || status=1; \
 	cat build/signoff_base.log; \
 	$(MAKE) --no-print-directory -k checks flow-check views views-compare views-stack || status=1; \
@@ -86,7 +88,7 @@ signoff-base: flow-gds
 # ECO 2's frozen check reads release 1.0's placed database.
 signoff-eco2: eco2 $(FLOW_WORK)/keys/base/place.done
 	status=0; \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_eco2.log 2>&1 || status=1; \
+	$(SIGNOFF_LOCK) signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_eco2.log 2>&1 || status=1; \
 	cat build/signoff_eco2.log; \
 	$(MAKE) --no-print-directory -k eco2-checks eco2-views || status=1; \
 	exit $$status
