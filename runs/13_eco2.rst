@@ -1,5 +1,5 @@
 Run ``eco2``: release 1.0.1, three repairs to release 1.0 laid out again
-=======================================================================
+========================================================================
 
 Release 1.0 has two RTL faults and one constraint fault. A ``clk_fab``
 reset could cut a two-cycle ERROR response after its first cycle, a core
@@ -261,8 +261,9 @@ wire)::
 Not run
 -------
 
-No single ``make signoff`` ran from an empty ``build/``: the stages that it
-runs were started one by one, as above. The bench's fabric reset task
+No single ``make signoff`` ran from an empty ``build/`` in this run: the
+stages that it runs were started one by one, as above (a later run,
+``14_make_signoff.rst``, ran it as one command). The bench's fabric reset task
 makes no pulse shorter than five cycles, so an ERROR response cut by a
 four-cycle reset is not tested. The configuration copy that a ``clk_fab``
 reset can tear (finding E7 of the design review) is the same in release

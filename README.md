@@ -19,10 +19,10 @@ are in `runs/`.
 **Status: release 1.0.1 (level `balalaika_tgr_eco2`) is the delivered
 design. Its whole sign-off run and its `--release` run give `SIGNOFF PASS
 balalaika_tgr_eco2`, and the project's own checks and the view checks
-pass.** The build came from an empty `build/`, with the stages of `make
-signoff` started one by one rather than by one `make signoff`. It is
-release 1.0 with three repairs: a
-`clk_fab` reset no longer cuts a two-cycle ERROR response, `LAST_RESULT` is
+pass.** One `make signoff-record` from an empty `build/` built both
+releases to GDS and passed every sign-off run, check and view check
+(`runs/14_make_signoff.rst`). Release 1.0.1 is release 1.0 with three
+repairs: a `clk_fab` reset no longer cuts a two-cycle ERROR response, `LAST_RESULT` is
 no longer loaded from data that a core reset has cleared, and the SRAM's 10%
 derate now reaches its setup and hold checks. The repairs are a patch
 (`eco/eco2.patch`) on the frozen sources, laid out once more from synthesis
@@ -161,8 +161,12 @@ build/signoff/release_eco2`, whose record check compared the figures with
 
     SIGNOFF PASS balalaika_tgr_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-These runs were started stage by stage, not as one `make signoff`; the
-stages are the ones it runs.
+These runs were started stage by stage. A later `make signoff-record` at
+commit `79503a5` ran the same stages as one command from an empty
+`build/`, in 3 h 28 min, and repeated both levels' routes, swaps, sign-off
+figures and `runs/signoff.csv` exactly (`runs/14_make_signoff.rst`).
+Each sign-off run there waits for the route stage's lock, since a sign-off
+run beside a detailed route had exhausted the machine's 47 GB.
 
 Release 1.1 (ECO 1, `DROPPED` counts every drop) is deferred. Its
 database ECO on release 1.0 reached GDS at `7efa3fb`, and its sign-off
@@ -183,7 +187,7 @@ the ASAP7 kit is used.
 |---|---|
 | `make ci` | the test command: model tests, case files against their generator, `signoff` on the sources, bench, coverage and mutants of release 1.0 and of the ECO 2 sources, the flow through global placement with the scan chains stitched, `signoff --early` on that database and on ECO 2's synthesis, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | both levels: release 1.0's flow to GDS, its whole `signoff run`, the project's own checks and the views, and beside them ECO 2's flow, its `signoff run`, checks and views (`make signoff-base`, `make signoff-eco2`), then ECO 2's LEF pins against release 1.0's; `make signoff-record` also renews `runs/signoff.csv` |
+| `make signoff` | both levels: release 1.0's flow to GDS, its whole `signoff run`, the project's own checks and the views, and beside them ECO 2's flow, its `signoff run`, checks and views (`make signoff-base`, `make signoff-eco2`), then ECO 2's LEF pins against release 1.0's; each sign-off run waits for the route lock; `make signoff-record` also renews `runs/signoff.csv` |
 | `make eco2-src`, `make eco2` | the patched copy of the sources in `build/eco2/src`, and its flow to GDS into variant `eco2` |
 | `make eco2-checks`, `make eco2-views`, `make eco2-lef-pins` | the project's own checks on ECO 2 (with the patched design at LANES = 4), its hand-off views from its own constraints, and its LEF pins against release 1.0's |
 | `make eco2-slack-table` | `runs/13_eco2_slack.rst`: every setup and hold item of both levels' last sign-off runs side by side |
@@ -223,7 +227,8 @@ pin rules (`scripts/check_floorplan.tcl`).
   in the lanes and the bank ports (`doc/specification.rst`, Size). LANES
   stays 8, since 4 lanes miss the 512-cycle iteration goal.
 - Detailed routing takes 39 to 105 minutes on 14 threads and 34 to 36 GB,
-  so two variants route one after the other.
+  so two variants route one after the other, and no sign-off run starts
+  beside a route. `make signoff` takes about 3.5 hours on 15 cores.
 - In `shift` the plain-number hand-off constraints read the reset path to
   `ahb_hreadyout` and `ahb_hresp` up to 279 ps more optimistically than
   sign-off (release run); `views-sdc-check` lists those arcs (`scripts/views/sdc_known.txt`).
