@@ -113,5 +113,14 @@ equal``.
 Not run
 -------
 
-The sign-off runs' memory was not measured. ``--release`` was not run in
-this session; its last run is in ``13_eco2.rst``.
+The sign-off runs' memory was not measured.
+
+Release check
+-------------
+
+After the run, on the same ECO 2 database, ``signoff run
+signoff/balalaika_tgr_eco2.toml --release -j 6 --out
+build/signoff/release_eco2`` compared the figures with ``signoff.csv``
+(26.6 min)::
+
+  SIGNOFF PASS balalaika_tgr_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
